@@ -1,0 +1,488 @@
+Roanoke-GME specification
+=========================
+
+Roanoke-GME estimates one global motion model per video field. It takes the 2,040 block vectors of a field
+from the local search, finds the dominant pan, scores 128 candidate models against every vector, refines the
+best one by least squares and returns the model, followed by one seed vector per block, to the local search.
+The block is the level ``gme`` in IHP SG13G2. Its core runs at 118 MHz (8.47 ns), its AHB-Lite slave on the
+fabric clock at 100 MHz and its IEEE 1149.1 TAP on ``tck`` at 20 MHz. It has full scan in 16 chains, a memory
+BIST controller for its 13 single-port macros and a TAP that controls both.
+
+This document is the reference for the RTL, the reference model (``model/gme_model.py``) and the testbench.
+Port and register details, and the outcome where requests meet, are in the interface description.
+
+Data formats
+------------
+
+Vector word
+~~~~~~~~~~~
+
+Every vector and every seed uses one 32-bit word.
+
+======== ================ ==================================================================
+bits     field            meaning
+======== ================ ==================================================================
+11:0     ``u``            horizontal component, signed, quarter pels
+22:12    ``v``            vertical component, signed, quarter pels
+30:23    ``confidence``   unsigned, 0 to 255
+31       ``end_of_field`` set on the last vector of a field
+======== ================ ==================================================================
+
+Blocks lie on a grid of 60 columns (``x`` = 0 to 59) by 34 rows (``y`` = 0 to 33). Vectors arrive in raster
+order, so the vector with index ``i`` in its field belongs to block ``x = i mod 60``, ``y = i div 60``.
+
+A vector is *confident* when its confidence is at or above the field's confidence threshold.
+
+Motion model
+~~~~~~~~~~~~
+
+A model has four signed 16-bit parameters and predicts the vector of block (x, y) as
+
+.. math::
+
+   \hat u = t_x + a x - b y, \qquad \hat v = t_y + b x + a y
+
+with ``x`` and ``y`` in blocks and the result in quarter pels.
+
+========= ======== ================================== =========================
+parameter bits     unit                                range
+========= ======== ================================== =========================
+``tx``    15:0     1/16 quarter pel (4 fraction bits)  -2,048 to +2,047.94 qpel
+``ty``    31:16    1/16 quarter pel                    same
+``a``     47:32    1/4096 quarter pel per block        -8 to +7.9998
+``b``     63:48    1/4096 quarter pel per block        same
+========= ======== ================================== =========================
+
+The bit positions are those of the 64-bit model word in the hypothesis memory. The zero model has all four
+parameters zero.
+
+Prediction and residual
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Every unit predicts with the same exact integer arithmetic. With parameters taken as signed integers:
+
+.. math::
+
+   p_u = 256\,t_x + a x - b y, \qquad p_v = 256\,t_y + b x + a y
+
+   \hat u = \lfloor (p_u + 2048) / 4096 \rfloor, \qquad \hat v = \lfloor (p_v + 2048) / 4096 \rfloor
+
+The floors are arithmetic right shifts by 12. ``p_u`` and ``p_v`` need 26 signed bits. The residual of a
+vector (u, v) against a model is
+
+.. math::
+
+   r = |u - \hat u| + |v - \hat v|
+
+and the vector is an *inlier* of the model when it is confident and ``r`` is at or below the field's residual
+threshold.
+
+Saturation and division
+~~~~~~~~~~~~~~~~~~~~~~~
+
+``sat16(z)`` clamps an integer to -32,768 .. 32,767. ``div(n, d)`` for ``d > 0`` is the quotient truncated
+toward zero, that is ``sign(n) * floor(|n| / d)``. All divisions below are ``div``. Note that the generator's
+offsets use an arithmetic shift (a floor), which is not the same as ``div`` for negative values.
+
+Pseudo-random sequences
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Two 16-bit Galois LFSRs with the feedback mask 0xB400 step as follows: the low bit is taken, the register is
+shifted right by one, and if the taken bit was 1 the register is XORed with 0xB400. Core reset loads the ingest
+LFSR with 0xACE1 and the generator LFSR with 0x1D0F. Neither is reloaded between fields.
+
+Field thresholds
+~~~~~~~~~~~~~~~~
+
+The confidence threshold (8 bits, reset value 128) and the residual threshold (12 bits, reset value 16) are AHB
+registers. The core holds its own copy, which follows the AHB registers within 40 core cycles of a write while
+both clocks run. Both values are sampled from the core copy when a field's first vector is accepted and stay with
+that field through its verify and refit, so a write during a field changes only later fields.
+
+Field timeline
+--------------
+
+Two fields are in flight at most. Each field is given a parity (0 or 1) when its first vector is accepted,
+alternating from 0 after reset. The parity selects the field's four banks, its histogram memory and its
+candidate memory.
+
+#. **Ingest.** The block takes one vector every two cycles at most: ``vec_ready`` is low in the cycle after
+   each accepted vector.
+#. **Peak search.** After the field's last histogram write, a read-only search of 256 cycles finds the peak.
+#. **Hypothesis generation.** Solved pairs are written to the hypothesis memory ahead of the verify array.
+#. **Verify.** ``P = ceil(128 / H)`` passes of 510 cycles score the 128 hypotheses, ``H`` at a time.
+#. **Refit.** Three passes of 2,040 cycles, each followed by a solve.
+#. **Seed output.** A three-word header, then 2,040 seeds.
+
+Field acceptance
+~~~~~~~~~~~~~~~~
+
+``vec_ready`` stays low at the start of a new field until all of these hold:
+
+* the core is out of reset and has finished clearing both histogram memories (see Resets),
+* no BIST run is active or has run since the last core reset,
+* the previous field has left the verify array, and
+* the previous field's refit has started, which means it has copied its best model.
+
+A refit starts only once the result of the refit before it has been taken by the seed unit. Together these
+rules keep a field's banks, histogram memory and candidate memory from being reused while any stage of the
+older field of the same parity still needs them. A long stall on ``seed_ready`` therefore stops ``vec_ready``
+after at most two more fields, and never corrupts a field.
+
+Latency
+~~~~~~~
+
+The latency is counted from the acceptance of a field's last vector to the cycle in which the first header word
+is valid on ``seed_data``, with ``seed_ready`` high and no earlier field ahead of it.
+
+============================================== ========= ========= =========
+step (core cycles)                              H = 3     H = 4     H = 5
+============================================== ========= ========= =========
+histogram drain and peak search                  270       270       270
+first ``H - 1`` pairs solved                     300       400       500
+verify, 510 P + 20                               21,950    16,340    13,280
+refit, 3 x (2,040 + 400)                         7,320     7,320     7,320
+header                                           10        10        10
+total                                            29,850    24,340    21,380
+============================================== ========= ========= =========
+
+The bound is 32,000 cycles. The verify array never waits for the generator in steady state, because a pair
+takes at most 100 cycles to solve and a pass needs ``H`` new models every 510 cycles. The bench prints the
+worst measured value as ``FIGURE model_latency_cycles N``.
+
+Units
+-----
+
+Ingest (``gme_ingest``)
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The first accepted vector of a field samples both thresholds. For the vector of index ``i``:
+
+* If ``i < 2040`` it is written to bank ``x mod 4`` of the field at address ``15 y + x div 4``. The stored word
+  keeps bits 30:0 of the vector and replaces bit 31 with the confident flag.
+* If ``i < 2040`` and the vector is confident, its histogram bin is updated and it may become a candidate.
+* If ``i >= 2040`` the vector is accepted and discarded, and the field's *long* status bit is set.
+
+A field ends with the vector that has ``end_of_field`` set. A field that ends with fewer than 2,040 vectors gets
+the *short* status bit, and the ingest then writes the missing blocks as zero words (not confident) at one block
+per cycle, with ``vec_ready`` low, before the field is closed. A missing block is never an inlier, and its seed is
+still sent.
+
+**Candidates.** The candidate store of the field's parity holds up to 128 candidates of two words each: word
+``2s`` is the vector word as received, word ``2s + 1`` is ``{20'b0, y[5:0], x[5:0]}``. For each confident vector
+with ``i < 2040``, let ``k`` be the number of confident vectors before it in the field. The ingest LFSR steps
+once, and then:
+
+* if ``k < 128`` the vector goes to slot ``k``,
+* otherwise, if bits 3:0 of the stepped LFSR are zero, it replaces slot ``LFSR[10:4]``,
+* otherwise it is not stored.
+
+The candidate count ``C = min(confident vectors, 128)`` goes with the field.
+
+Histogram (``gme_histogram``)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A bin is ``{v[10:6], u[11:7]}`` (10 bits). The bin's count sits in word ``bin[9:2]`` of the field's histogram
+memory, in bits ``12 l + 11 : 12 l`` with ``l = bin[1:0]``. Counts are unsigned and saturate at 4,095. Only
+confident vectors of index below 2,040 are counted.
+
+Each update reads the whole word, adds one to the lane and writes the whole word back three cycles later. Reads
+fall on even cycles and writes on odd cycles, so the read of vector ``i + 1`` comes before the write of vector
+``i``. When both fall in the same word, the pending word replaces the read data.
+
+After the field's last write the unit reads words 0 to 255 in order and keeps the first largest count (a later
+bin replaces the kept one only with a strictly larger count). The peak model has ``a = b = 0`` and
+
+.. math::
+
+   t_x = 2048\,s_u + 1024, \qquad t_y = 1024\,s_v + 512
+
+where ``s_u`` and ``s_v`` are ``u[11:7]`` and ``v[10:6]`` of the peak bin taken as signed 5-bit numbers, which
+places the model at the centre of the bin. If the largest count is zero, the peak model is the zero model. The
+memory is then written with zeros, word by word, while it is idle.
+
+Hypothesis generator (``gme_hypothesis``)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The generator starts when the field's peak is known. It writes models to words 0 to 126 of the hypothesis
+memory in order. Slot 127 holds the previous field's refined model, which the verify array takes from the
+sequencer when it reaches the last pass.
+
+* Slot 0 is the peak model.
+* Each of slots 1 to 126 draws pairs of candidates. If ``C < 2`` the slot takes a copy of the peak model
+  without drawing and the field's *few candidates* status bit is set.
+* A draw steps the generator LFSR and takes ``index = (LFSR[6:0] * C) >> 7``. A pair is two draws, first ``i``
+  then ``j``.
+* With ``dx = x_j - x_i`` and ``dy = y_j - y_i``, a pair with ``dx^2 + dy^2 < 16`` (which includes ``i = j``)
+  is rejected. After 16 rejected pairs the slot takes a copy of the peak model and the field's *redraw limit*
+  status bit is set.
+
+A pair is solved as follows, with ``du = u_j - u_i``, ``dv = v_j - v_i`` and ``D = dx^2 + dy^2``:
+
+.. math::
+
+   a = \mathrm{sat16}(\mathrm{div}(4096\,(du\,dx + dv\,dy), D)), \qquad
+   b = \mathrm{sat16}(\mathrm{div}(4096\,(dv\,dx - du\,dy), D))
+
+   t_x = \mathrm{sat16}(\lfloor (4096\,u_i - a\,x_i + b\,y_i) / 256 \rfloor), \qquad
+   t_y = \mathrm{sat16}(\lfloor (4096\,v_i - b\,x_i - a\,y_i) / 256 \rfloor)
+
+using the saturated ``a`` and ``b``. A pair takes at most 100 cycles, rejected draws included.
+
+Verify array (``gme_verify``)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Pass ``p`` scores slots ``pH`` to ``pH + H - 1``; slots above 127 are empty and never scored. A pass reads
+addresses 0 to 509 of the field's four banks, one address per cycle, so lane ``k`` of address ``A`` holds block
+``x = 4 (A mod 15) + k``, ``y = A div 15``. Each model's prediction is stepped along the raster by adding its
+per-column and per-row steps, with no multiplier, and must equal the prediction formula exactly. Each cycle adds
+the four inlier bits of each model to its count.
+
+At the end of a pass the counts go to holding registers and the next pass starts in the following cycle. Each
+count is written zero-extended to word ``128 + slot`` of the hypothesis memory. The best model is the one with
+the largest count; among equal counts the lowest slot wins. The verify array keeps the best model and its count
+for the refit.
+
+The models of the next pass are read from the hypothesis memory during the current pass. A pass waits only if
+its models are not yet written, or, for the last pass, if the previous field's refit has not finished.
+
+Refit (``gme_refit``)
+~~~~~~~~~~~~~~~~~~~~~
+
+The refit starts from the best model. Each of three passes reads the field's 2,040 blocks in raster order, one a
+cycle, and accumulates over the inliers of the current model:
+
+.. math::
+
+   n,\ S_x = \sum x,\ S_y = \sum y,\ S_u = \sum u,\ S_v = \sum v,\
+   S_q = \sum (x^2 + y^2),\ S_p = \sum (x u + y v),\ S_r = \sum (x v - y u)
+
+and then solves. With ``det = n S_q - S_x^2 - S_y^2``:
+
+* If ``n < 2`` or ``det = 0``, the pass keeps its input model and the field's *refit kept model* status bit is
+  set.
+* Otherwise
+
+.. math::
+
+   a = \mathrm{sat16}(\mathrm{div}(4096\,(n S_p - S_x S_u - S_y S_v), det)), \qquad
+   b = \mathrm{sat16}(\mathrm{div}(4096\,(n S_r - S_x S_v + S_y S_u), det))
+
+   t_x = \mathrm{sat16}(\mathrm{div}(4096\,S_u - a S_x + b S_y, 256\,n)), \qquad
+   t_y = \mathrm{sat16}(\mathrm{div}(4096\,S_v - b S_x - a S_y, 256\,n))
+
+The sums need up to 48 bits and the products in the solve up to 64 bits. A solve takes at most 400 cycles. The
+field's count is the ``n`` of the third pass. The refit holds its result until the seed unit takes it, and the
+sequencer keeps it as the previous field's model for slot 127 of the next field.
+
+Seed output (``gme_seed``)
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The seed unit copies the model, count and status, and sends three header words and then 2,040 seeds in raster
+order, one per cycle while ``seed_ready`` is high.
+
+====== ==============================================
+word   contents
+====== ==============================================
+0      ``{ty, tx}``
+1      ``{b, a}``
+2      ``{status[15:0], count[15:0]}``
+seed   ``{end_of_field, 8'hFF, v[10:0], u[11:0]}``
+====== ==============================================
+
+A seed is the model's prediction ``(û, v̂)`` for its block, clamped to -2,048 .. 2,047 and -1,024 .. 1,023.
+``end_of_field`` is set on the seed of block 2,039 only.
+
+======= ==================== =============================================================
+bit     status               set when
+======= ==================== =============================================================
+0       short field          the field ended before 2,040 vectors
+1       long field           the field had more than 2,040 vectors
+2       few candidates       ``C < 2``
+3       redraw limit         some slot took the peak model after 16 rejected pairs
+4       refit kept model     some refit pass had ``n < 2`` or ``det = 0``
+15:5    zero
+======= ==================== =============================================================
+
+Sequencer (``gme_sequencer``)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The sequencer owns the field parity, each field's thresholds, candidate count and status, and starts each stage
+under the rules of Field acceptance. It also holds the previous field's refined model, which is the zero model
+after a core reset.
+
+Memories
+--------
+
+All macros are single-port kit macros with BIST ports, each behind the wrapper ``gme_sram_1p``. The wrapper
+registers the functional request at the macro's pin edge, holds the read-data register there and contains the
+macro's BIST collar. A request presented in cycle ``t`` reaches the macro at the end of cycle ``t + 1``, and its
+read data is valid at the wrapper output in cycle ``t + 3``. ``A_DLY`` is tied to 1, and ``A_BM`` and
+``A_BIST_BM`` are tied to all ones.
+
+==================== ============ ===== ========================================================
+role                 macro        count contents
+==================== ============ ===== ========================================================
+field banks          512 x 32     8     field ``f`` bank ``k``, word ``15 y + x div 4``
+histogram            256 x 48     2     four 12-bit counts a word
+candidate store      256 x 32     2     128 candidates of two words
+hypotheses, scores   256 x 64     1     models in words 0 to 126, scores in words 128 to 255
+==================== ============ ===== ========================================================
+
+BIST order
+~~~~~~~~~~
+
+The BIST results and the TAP's status register use this order of macros: field 0 banks 0 to 3 (0 to 3), field 1
+banks 0 to 3 (4 to 7), histogram 0 and 1 (8, 9), candidate 0 and 1 (10, 11), hypothesis memory (12).
+
+Memory BIST
+-----------
+
+The controller ``gme_mbist`` runs March C- on all 13 macros at once, one operation per cycle over addresses 0 to
+511. The 256-word macros take no access at addresses 256 and up, which keeps the march order valid for them.
+
+======= =========== ==================
+element order       operations
+======= =========== ==================
+M0      up          write 0
+M1      up          read 0, write 1
+M2      up          read 1, write 0
+M3      down        read 0, write 1
+M4      down        read 1, write 0
+M5      up          read 0
+======= =========== ==================
+
+"0" and "1" are all-zero and all-one words. Each collar compares its read data with the expected word and keeps
+a sticky fail flag and the address of its first failing read. Both ports of every macro are idle in the cycle
+before and the cycle after ``A_BIST_EN`` changes, as the macro datasheet requires. The run takes 5,130 cycles.
+
+The BIST control register selects the port. With the BIST port, ``A_BIST_EN`` is high and the collar drives the
+``A_BIST_*`` pins. With the functional port, ``A_BIST_EN`` stays low and the collar drives the wrapper's own
+functional pin-edge registers, so the path from those registers to the macro's functional pins is tested too.
+
+A run starts on a rising edge of the synchronized run bit and ends with *done*. The results stay until the next
+start or core reset. While a run is active or after it, no field is accepted; the core must be reset before
+functional use.
+
+Clocks and resets
+-----------------
+
+================ ========= ===================================================================
+clock            period    domain
+================ ========= ===================================================================
+``core_clk``     8.47 ns   everything but the AHB slave and the TAP
+``hclk``         10.0 ns   AHB slave and its side of the crossings
+``tck``          50.0 ns   TAP
+``test_clk``     40.0 ns   replaces ``core_clk`` and ``hclk`` in scan shift and capture
+================ ========= ===================================================================
+
+The three functional clocks are asynchronous to each other.
+
+Crossings
+~~~~~~~~~
+
+======================================= ==============================================================
+crossing                                 scheme
+======================================= ==============================================================
+thresholds, fabric to core               four-phase request and acknowledge, each synchronized in two
+                                         stages; the fabric starts a new transfer as soon as the last
+                                         one has completed, and holds the data stable while the request
+                                         is high
+model, count, status, field number,      four-phase request and acknowledge; the core holds the data
+core to fabric                           stable while the request is high and always sends the newest
+BIST run bit and port select, TAP to     run bit synchronized in two stages; the port select is held
+core                                     stable while the run bit is high
+BIST done, core to TAP                   synchronized in two stages; results held stable after done
+test-mode bit, TAP to every domain       static, changed only while the scanned domains are in reset or
+                                         stopped
+core reset                               asserted asynchronously, released through two stages
+======================================= ==============================================================
+
+Resets
+~~~~~~
+
+=============== ========== ================================================================================
+reset           minimum    effect
+=============== ========== ================================================================================
+``core_rst_n``  3 cycles   Asynchronous assertion clears every core register. ``vec_ready`` and
+                of core    ``seed_valid`` go low at once. Fields in flight are lost, and a seed stream
+                clock      stops where it was. After release the core clears both histogram memories in
+                           parallel (256 cycles) and then raises ``vec_ready``. The fabric keeps its
+                           registers and its last model. A transfer of either handshake that was in flight
+                           completes after the release.
+``hresetn``     1 cycle    Acts directly on the AHB slave, as AMBA releases it synchronously to ``hclk``.
+                of hclk    The thresholds return to their reset values, which the core copy takes within 40
+                           core cycles, and the model registers are cleared. The core keeps running its
+                           fields. A transfer in the first cycle after release is taken.
+``trst_n``      1 cycle    Acts directly on the TAP controller, which enters Test-Logic-Reset. The
+                of tck     instruction becomes IDCODE and the test-mode and BIST control registers clear,
+                           which ends a BIST run. The core keeps its BIST results.
+=============== ========== ================================================================================
+
+While ``core_rst_n`` is low, ``vec_ready`` and ``seed_valid`` are low. While ``hresetn`` is low, ``hreadyout`` is
+high, ``hresp`` is OKAY and ``hrdata`` is zero. ``trst_n`` should be released away from the rising edge of
+``tck``.
+
+Test
+----
+
+Modes
+~~~~~
+
+========== ====================================================================================
+mode       condition
+========== ====================================================================================
+``func``   all three functional clocks run; test mode off
+``shift``  the TAP's test-mode bit selects ``test_clk`` on the core and fabric clock muxes;
+           clock gates are forced on; every macro is held idle (``A_MEN`` and ``A_BIST_MEN``
+           low); ``scan_en`` is free, so shift and capture are both timed at ``test_clk``
+``mbist``  the core runs at 8.47 ns with the BIST controller driving all 13 macros
+========== ====================================================================================
+
+``tck`` runs in every mode.
+
+Scan
+~~~~
+
+All flip-flops of the core and fabric domains are on 16 chains from ``scan_in[n]`` to ``scan_out[n]``, with
+lengths that differ by one at most, ordered from placement. A lockup latch (``sg13g2_dllrq_1``) sits wherever a
+chain passes from one clock tree to another. No chain ends on the first stage of a synchronizer. The TAP
+controller, its instruction register and the test-mode register are not scanned, because they must keep the
+test mode through shift.
+
+TAP
+~~~
+
+The TAP follows IEEE 1149.1 with a 4-bit instruction register. TDO changes on the falling edge of ``tck``.
+
+=========== ====== ====== ===================================================================
+instruction code   length data register
+=========== ====== ====== ===================================================================
+IDCODE      0001   32     0x10C4E001
+BIST_CONTROL 0010  2      bit 0 run, bit 1 port select (0 BIST port, 1 functional port)
+BIST_STATUS 0011   131    bit 0 done, bits 13:1 fail flags, then 13 first failing addresses of
+                          9 bits (macro 0 in bits 22:14, macro 12 in bits 130:122)
+TEST_MODE   0100   1      bit 0 scan mode
+BYPASS      1111   1
+=========== ====== ====== ===================================================================
+
+Every other code selects BYPASS. The instruction register captures 0001. BIST_CONTROL and TEST_MODE capture
+their current value and take the shifted value at Update-DR.
+
+Floorplan
+---------
+
+The outline gives 56% utilization at an aspect of 1.4 to 1. The first estimate, from about 530,000 um\ :sup:`2`
+of cells after scan and repair and 971,620 um\ :sup:`2` of macros, is a core of about 1,940 x 1,385 um; the
+outline is fixed at RTL freeze from the placed cell area. The field 0 banks stand along the north edge (R0) and
+the field 1 banks along the south edge (MX), bank ``k`` of field 0 above bank ``k`` of field 1, with every pin
+edge facing the central channel. The histogram and candidate macros form one stack west of the centre, and the
+hypothesis memory stands under the field 0 collar band. The verify array and the field muxes sit in the corridor
+between the stack and the hypothesis memory. Channels between macro backs are 30 um and carry a hard placement
+blockage. Channels between facing pin edges in the stack are widened so that the collars and read registers of
+both macros fit there.
+
+The west edge carries the vector and seed ports, the north edge the AHB-Lite ports and the south edge the TAP
+and scan ports. Signals use Metal1 to Metal5. The grid uses Metal1 rails, Metal5 straps across the macros'
+Metal4 supply pins and TopMetal1 straps, with six TopMetal1 taps per rail, three on the north edge and three on
+the south edge. TopMetal2 is left to the chip.
