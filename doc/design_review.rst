@@ -1,0 +1,149 @@
+Design review
+=============
+
+The plan was reviewed against the requirements before design work started, and reviewed again later with cases
+found by reading the plan. Each row gives a case that failed on the plan, its severity, the change that the
+specification now carries, and the test or run that covers it. Bench runs are named by their ``+test`` value.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 1
+     - With registered read data a histogram update spans three cycles, so the read of vector i + 1 comes before
+       the write of vector i. A field of 2,040 equal vectors ends with 1,020 in its bin, and 1,000 pan vectors
+       followed by 1,040 vectors alternating between bins B and C picks B.
+     - serious
+     - One-entry forward of the pending word when two successive updates fall in one word, and whole-word
+       writes.
+     - ``histogram`` run: the all-equal field and the split field, with the peak and the model checked against
+       the reference model.
+   * - 2
+     - Field N + 1 sent at full rate right behind field N waited for N's verify and refit and reached the seed
+       port 35,390 cycles after its last vector at H = 4.
+     - serious
+     - A new field is accepted once the previous one has left the verify array and its refit has started. The
+       refit reads the banks over its own path with its own divider and overlaps the next field. The previous
+       field's model is scored in the last pass.
+     - ``workload`` run, fields back to back at full rate, ``FIGURE model_latency_cycles``.
+   * - 3
+     - A field with no confident vector left the candidate store with stale words and the generator redrew
+       forever. One inlier at (10, 5) gives a refit determinant of 0 and a 0/0 model.
+     - serious
+     - Valid-candidate count per store, at most 16 redraws per slot and then the peak model, and a refit that
+       keeps its input model when n < 2 or the determinant is zero, with status bits in the header.
+     - ``degenerate`` run: confidence threshold 255, one confident vector at (10, 5), a 2 x 2 confident patch,
+       residual threshold 0.
+   * - 4
+     - No read, write or write-through is allowed in the cycle before and after ``A_BIST_EN`` changes. A
+       controller that raises it with its first write breaks the rule, and so do scan flops driving the enables
+       at random in shift. The kit's model does not check it.
+     - serious
+     - Both ports idle for one cycle on each side of every change, ``A_MEN`` and ``A_BIST_MEN`` held low by the
+       test-mode bit, and an assertion in the memory wrapper.
+     - ``mbist`` run with the assertion live; the scan shift simulation.
+   * - 5
+     - A two-stage release of ``hresetn`` loses an AHB write in the first cycle after reset, and one of
+       ``trst_n`` leaves the TAP two states behind the tester.
+     - serious
+     - ``hresetn`` and ``trst_n`` act directly and are timed as synchronous inputs. ``core_rst_n`` keeps its
+       two-stage release.
+     - ``resets`` run: an AHB write in the first cycle after ``hresetn`` rises, and an IDCODE read that leaves
+       Test-Logic-Reset on the first ``tck`` after ``trst_n`` rises.
+   * - 6
+     - With ``scan_en`` held high in the shift constraints only shift paths are timed, and a capture path from
+       the core tree to the fabric tree misses hold by 1.45 ns.
+     - serious
+     - ``scan_en`` is left free in the ``shift`` constraints, so shift and capture are both timed at
+       ``test_clk``, and the hold cells that capture needs are counted.
+     - Sign-off timing in ``shift``; the hold-buffer script.
+   * - 7
+     - The macros need 0.9 to 1.07 ns of hold on address and data at the slow corner against 0.34 ns of
+       clock-to-output, so hold cells on all inputs take 10.6% of the cell area.
+     - serious
+     - ``A_BM`` and ``A_BIST_BM`` tied high, each macro clocked about 0.6 ns ahead of its pin-edge registers,
+       and falling-edge launch held in reserve.
+     - The hold-buffer script on the routed design, with macro-input, shift and capture cells apart.
+   * - 8
+     - A row of four banks with 30 um channels leaves 181 um west of the banks, where the 597 um histogram
+       memories cannot stand.
+     - serious
+     - The floorplan is drawn with coordinates: the memory stack stands west of the centre, the bank buses
+       run along the collar bands to the corridor that holds the verify array.
+     - The trial placement and its picture, the congestion map at global route and the floorplan check.
+   * - 9
+     - A residual threshold written during field N and taken at field N + 1's start splits N's passes between two
+       thresholds.
+     - minor
+     - Both thresholds are sampled at a field's first vector and travel with the field.
+     - ``thresholds`` run: new thresholds written during a field, the field's model checked against the one
+       computed with the old values.
+   * - 10
+     - Reading and clearing each histogram word is 512 accesses on one port, which delays the peak by about 214
+       cycles.
+     - minor
+     - A read-only search of 256 cycles, and a clear while the memory is idle.
+     - ``workload`` run latency figure.
+   * - 11
+     - TDO changes on the falling edge of ``tck`` and has 1.0 ns from that edge to the pin, which two levels of
+       clock tree use up.
+     - minor
+     - ``tdo`` and ``tdo_en`` registers beside their pins, clocked from the root of the ``tck`` tree.
+     - Sign-off timing of ``tdo`` and ``tdo_en`` in every mode.
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 12
+     - With ``seed_ready`` held low at field 0's header, field 2 leaves the verify array without a refit, field 3
+       is accepted and replaces field 2's best model, and field 4 overwrites field 2's vectors.
+     - serious
+     - A new field is accepted only once the previous field's refit has started, and a refit starts only once
+       the result of the refit before it has been taken by the seed unit.
+     - ``stall`` run: ``seed_ready`` held low at the first header while fields keep coming, ``vec_ready`` seen
+       to stop, every model checked after the stall.
+   * - 13
+     - A core reset after 1,500 vectors of a field left bin A with 1,500 counts, so the next field using that
+       memory found the wrong peak.
+     - serious
+     - After every core reset both histogram memories are cleared in parallel, and ``vec_ready`` stays low
+       until the clear is done.
+     - ``resets`` run: core reset after a field has filled a histogram memory, then a field whose peak differs.
+   * - 14
+     - MBIST drives only the BIST pins and shift holds the macros idle, so no test reaches the 631 functional
+       input pins. A stuck ``A_DIN`` bit after its launch register ships.
+     - serious
+     - The BIST controller can run through the functional port: the collar then drives the wrapper's own
+       functional pin-edge registers and ``A_BIST_EN`` stays low. The registers' inputs are observed by scan.
+     - ``mbist`` run with both ports.
+   * - 15
+     - The histogram and candidate macros face each other across 30 um blocked channels with no room for their
+       pin-edge registers and about 338 wires a pair.
+     - serious
+     - The channels between facing pin edges are widened and open to placement; 30 um blocked channels remain
+       only between macro backs.
+     - The floorplan check and the congestion map at global route.
+   * - 16
+     - A 64-bit model read over a 32-bit bus in several reads can mix two fields' models when a new model
+       arrives between the reads.
+     - minor
+     - Reading ``MODEL_T`` copies the rest of that model into a snapshot, from which the other model registers
+       are read.
+     - ``ahb`` run: a new model made to arrive between the reads of ``MODEL_T`` and ``MODEL_AB``.
