@@ -271,7 +271,8 @@ and then solves. With ``det = n S_q - S_x^2 - S_y^2``:
    t_x = \mathrm{sat16}(\mathrm{div}(4096\,S_u - a S_x + b S_y, 256\,n)), \qquad
    t_y = \mathrm{sat16}(\mathrm{div}(4096\,S_v - b S_x - a S_y, 256\,n))
 
-The sums need up to 48 bits and the products in the solve up to 64 bits. A solve takes at most 400 cycles. The
+The offsets use the saturated ``a`` and ``b``, as in the generator. The sums need up to 48 bits and the
+products in the solve up to 64 bits. A solve takes at most 400 cycles. The
 field's count is the ``n`` of the third pass. The refit holds its result until the seed unit takes it, and the
 sequencer keeps it as the previous field's model for slot 127 of the next field.
 
@@ -354,15 +355,17 @@ M5      up          read 0
 
 "0" and "1" are all-zero and all-one words. Each collar compares its read data with the expected word and keeps
 a sticky fail flag and the address of its first failing read. Both ports of every macro are idle in the cycle
-before and the cycle after ``A_BIST_EN`` changes, as the macro datasheet requires. The run takes 5,130 cycles.
+before and the cycle after ``A_BIST_EN`` changes, as the macro datasheet requires. The run takes 5,127 cycles from the rise of the run bit: 5,120 operations, five idle
+cycles around the changes of ``A_BIST_EN`` and two for the run bit's synchronizer.
 
 The BIST control register selects the port. With the BIST port, ``A_BIST_EN`` is high and the collar drives the
 ``A_BIST_*`` pins. With the functional port, ``A_BIST_EN`` stays low and the collar drives the wrapper's own
 functional pin-edge registers, so the path from those registers to the macro's functional pins is tested too.
 
 A run starts on a rising edge of the synchronized run bit and ends with *done*. The results stay until the next
-start or core reset. While a run is active or after it, no field is accepted; the core must be reset before
-functional use.
+start or core reset. While a run is active or after it, no field is accepted, and whatever a refit or seed
+stream in flight sends is meaningless. Clear the run bit first and then reset the core before functional use,
+because a core reset with the run bit still set starts a new run.
 
 Clocks and resets
 -----------------
@@ -404,15 +407,17 @@ Resets
 =============== ========== ================================================================================
 reset           minimum    effect
 =============== ========== ================================================================================
-``core_rst_n``  3 cycles   Asynchronous assertion clears every core register. ``vec_ready`` and
+``core_rst_n``  3 cycles   Asynchronous assertion clears every core control register. ``vec_ready`` and
                 of core    ``seed_valid`` go low at once. Fields in flight are lost, and a seed stream
                 clock      stops where it was. After release the core clears both histogram memories in
                            parallel (256 cycles) and then raises ``vec_ready``. The fabric keeps its
-                           registers and its last model. A transfer of either handshake that was in flight
-                           completes after the release.
+                           registers and its last model. A threshold transfer in flight completes after the
+                           release. A model transfer in flight is received only if the fabric had already
+                           seen its request; the model sender's data registers have no reset, so the fabric
+                           never receives a torn model.
 ``hresetn``     1 cycle    Acts directly on the AHB slave, as AMBA releases it synchronously to ``hclk``.
                 of hclk    The thresholds return to their reset values, which the core copy takes within 40
-                           core cycles, and the model registers are cleared. The core keeps running its
+                           core cycles of the release, and the model registers are cleared. The core keeps running its
                            fields. A transfer in the first cycle after release is taken.
 ``trst_n``      1 cycle    Acts directly on the TAP controller, which enters Test-Logic-Reset. The
                 of tck     instruction becomes IDCODE and the test-mode and BIST control registers clear,
