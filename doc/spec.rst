@@ -199,7 +199,7 @@ bin replaces the kept one only with a strictly larger count). The peak model has
 
 where ``s_u`` and ``s_v`` are ``u[11:7]`` and ``v[10:6]`` of the peak bin taken as signed 5-bit numbers, which
 places the model at the centre of the bin. If the largest count is zero, the peak model is the zero model. The
-memory is then written with zeros, word by word, while it is idle.
+memory is then cleared by 256 more writes of zero, right after its search, while it is idle.
 
 Hypothesis generator (``gme_hypothesis``)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -309,8 +309,14 @@ Sequencer (``gme_sequencer``)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The sequencer owns the field parity, each field's thresholds, candidate count and status, and starts each stage
-under the rules of Field acceptance. It also holds the previous field's refined model, which is the zero model
-after a core reset.
+under the rules of Field acceptance. The search starts in the cycle after a field closes, the generator in the
+cycle after the peak is known and the verify array one cycle after the generator. A refit starts once the verify
+array is done and the previous refit's result has been taken.
+
+A refit's result is taken when the seed unit is idle, which it is once the last seed of its stream is in its
+output register. In that cycle the result is loaded into the seed unit and published to the fabric, and the field
+number, which counts these hand-offs from 0 after a core reset, goes with it. The sequencer also holds the
+previous field's refined model for slot 127, which is the zero model after a core reset.
 
 Memories
 --------
@@ -363,7 +369,7 @@ The BIST control register selects the port. With the BIST port, ``A_BIST_EN`` is
 functional pin-edge registers, so the path from those registers to the macro's functional pins is tested too.
 
 A run starts on a rising edge of the synchronized run bit and ends with *done*. The results stay until the next
-start or core reset. While a run is active or after it, no field is accepted, and whatever a refit or seed
+start or core reset. While a run is active or after it, ``vec_ready`` is low, also in the middle of a field, and whatever a refit or seed
 stream in flight sends is meaningless. Clear the run bit first and then reset the core before functional use,
 because a core reset with the run bit still set starts a new run.
 
@@ -410,7 +416,7 @@ reset           minimum    effect
 ``core_rst_n``  3 cycles   Asynchronous assertion clears every core control register. ``vec_ready`` and
                 of core    ``seed_valid`` go low at once. Fields in flight are lost, and a seed stream
                 clock      stops where it was. After release the core clears both histogram memories in
-                           parallel (256 cycles) and then raises ``vec_ready``. The fabric keeps its
+                           parallel and raises ``vec_ready`` 259 cycles after the release. The fabric keeps its
                            registers and its last model. A threshold transfer in flight completes after the
                            release. A model transfer in flight is received only if the fabric had already
                            seen its request; the model sender's data registers have no reset, so the fabric
@@ -444,7 +450,8 @@ mode       condition
 ``mbist``  the core runs at 8.47 ns with the BIST controller driving all 13 macros
 ========== ====================================================================================
 
-``tck`` runs in every mode.
+``tck`` runs in every mode. In scan mode the core reset follows ``core_rst_n`` directly, so the reset
+synchronizer's stages can be scanned like any other flip-flop.
 
 Scan
 ~~~~

@@ -1,0 +1,117 @@
+# Roanoke-GME build
+
+THREADS ?= 8
+BUILD := build/flow
+STAMPS := $(BUILD)/stamps
+LOGS := $(BUILD)/logs
+TOP := gme
+RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+CLOCK_PERIOD_PS ?= 8470
+CELL_GROWTH ?= 1.26
+PLACE_DENSITY ?= 0.60
+MODES := func mbist shift
+
+export BUILD_DIR := $(BUILD)
+export THREADS TOP RTL_FILES CLOCK_PERIOD_PS CELL_GROWTH PLACE_DENSITY
+
+KIT := flow/kit.tcl
+KIT_LEF := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+MACRO_LEFS := $(foreach size,512x32 256x48 256x32 256x64,$(KIT_LEF)/sg13g2_sram/lef/RM_IHPSG13_1P_$(size)_c2_bm_bist.lef)
+empty :=
+comma := ,
+LEFS := $(subst $(empty) $(empty),$(comma),$(KIT_LEF)/sg13g2_stdcell/lef/sg13g2_tech.lef $(KIT_LEF)/sg13g2_stdcell/lef/sg13g2_stdcell.lef $(MACRO_LEFS))
+SDC := $(wildcard constraints/*.sdc)
+
+# Run a stage when the content of its inputs or settings changed
+# $(call stage,NAME,INPUTS,OUTPUT,COMMAND,SETTINGS). Stamps hold content hashes, so a fresh checkout with new file
+# dates does not redo a stage whose inputs are unchanged.
+define stage
+	@mkdir -p $(STAMPS) $(LOGS) $(BUILD)/reports
+	@hash=$$( { cat $(2); echo '$(4) $(5)'; } | sha256sum | cut -d' ' -f1 ); \
+	if [ -f $(3) ] && [ "$$(cat $(STAMPS)/$(1) 2>/dev/null)" = "$$hash" ]; then \
+	    echo "$(1): up to date"; \
+	else \
+	    echo "$(1): running, log in $(LOGS)/$(1).log"; \
+	    rm -f $(STAMPS)/$(1); \
+	    start=$$(date +%s); \
+	    if ! $(4) > $(LOGS)/$(1).log 2>&1; then \
+	        tail -n 20 $(LOGS)/$(1).log; echo "$(1): FAILED"; exit 1; \
+	    fi; \
+	    echo "$$hash" > $(STAMPS)/$(1); \
+	    echo "$(1): done in $$(( $$(date +%s) - start )) s"; \
+	fi
+endef
+
+.PHONY: ci bench early model-test synth synth-units floorplan scan pdn place stitch congestion picture timing $(addprefix timing-,$(MODES)) check-floorplan check-floorplan-fails ci-flow clean
+
+synth:
+	$(call stage,synth,flow/synth.tcl $(RTL_FILES),$(BUILD)/gme_synth.v,yosys -c flow/synth.tcl,$(CLOCK_PERIOD_PS))
+	@grep -E "cells$$|Chip area" $(BUILD)/reports/synth_stat.txt | tail -n 2
+
+synth-units:
+	$(call stage,synth-units,flow/synth_units.tcl $(RTL_FILES),$(BUILD)/reports/synth_units.txt,yosys -c flow/synth_units.tcl)
+
+floorplan: synth
+	$(call stage,floorplan,flow/floorplan.tcl $(KIT) $(BUILD)/gme_synth.v,$(BUILD)/gme_floorplan.odb,openroad -exit flow/floorplan.tcl,$(CELL_GROWTH))
+	@grep "^floorplan:" $(LOGS)/floorplan.log
+
+scan: floorplan
+	$(call stage,scan,flow/scan.tcl $(KIT) $(BUILD)/gme_floorplan.odb,$(BUILD)/gme_scan.odb,openroad -exit flow/scan.tcl)
+	@grep "^scan:" $(LOGS)/scan.log
+
+pdn: scan
+	$(call stage,pdn,flow/pdn.tcl $(KIT) $(BUILD)/gme_scan.odb,$(BUILD)/gme_pdn.odb,openroad -exit flow/pdn.tcl)
+	@grep "^pdn:" $(LOGS)/pdn.log
+
+place: pdn
+	$(call stage,place,flow/place.tcl $(KIT) $(SDC) $(BUILD)/gme_pdn.odb,$(BUILD)/gme_place.odb,openroad -exit flow/place.tcl,$(PLACE_DENSITY))
+	@grep -E "^place:|^(worst slack|tns|Design area)" $(LOGS)/place.log
+
+stitch: place
+	$(call stage,stitch,flow/stitch.tcl $(KIT) $(SDC) $(BUILD)/gme_place.odb,$(BUILD)/gme_stitch.odb,openroad -exit flow/stitch.tcl)
+	@grep -E "^stitch:" $(LOGS)/stitch.log | grep -v "chain [0-9]* has"
+
+timing: $(addprefix timing-,$(MODES))
+
+$(addprefix timing-,$(MODES)): timing-%: stitch
+	$(call stage,timing-$*,flow/timing.tcl $(KIT) $(SDC) $(BUILD)/gme_stitch.odb,$(BUILD)/reports/timing_$*_stitch.txt,env MODE=$* STAGE=stitch openroad -exit flow/timing.tcl)
+	@grep "^timing:" $(LOGS)/timing-$*.log
+
+congestion: stitch
+	$(call stage,congestion,flow/congestion.tcl $(KIT) $(BUILD)/gme_stitch.odb,$(BUILD)/reports/congestion.txt,openroad -exit flow/congestion.tcl)
+	@grep -A12 "Final congestion report" $(BUILD)/reports/congestion.txt
+
+picture: stitch
+	$(call stage,picture,flow/picture.tcl flow/picture.py $(BUILD)/gme_stitch.odb,$(BUILD)/gme_stitch.png,sh -c "openroad -exit flow/picture.tcl && klayout -zz -r flow/picture.py -rd def_path=$(BUILD)/gme_stitch.def -rd png_path=$(BUILD)/gme_stitch.png -rd lefs=$(LEFS)")
+	@grep "^picture:" $(LOGS)/picture.log
+
+check-floorplan: stitch
+	$(call stage,check-floorplan,scripts/check_floorplan.tcl $(BUILD)/gme_stitch.odb $(wildcard flow/*.tcl),$(BUILD)/reports/check_floorplan.txt,env DATABASE=$(BUILD)/gme_stitch.odb openroad -exit scripts/check_floorplan.tcl)
+	@cat $(BUILD)/reports/check_floorplan.txt
+
+check-floorplan-fails: stitch
+	@mkdir -p $(BUILD)/check
+	openroad -exit scripts/rotate_macro.tcl > $(LOGS)/rotate_macro.log 2>&1
+	@if env DATABASE=$(BUILD)/check/rotated.odb REPORT=$(BUILD)/check/rotated.txt openroad -exit scripts/check_floorplan.tcl \
+	        > $(LOGS)/check_floorplan_rotated.log 2>&1; then \
+	    echo "check-floorplan-fails: the check passed a rotated macro"; exit 1; \
+	else \
+	    grep -E "FAIL" $(BUILD)/check/rotated.txt; echo "check-floorplan-fails: the check failed the rotated macro, as it must"; \
+	fi
+
+ci-flow: synth floorplan scan pdn place stitch timing check-floorplan
+
+# Test command of the README
+ci: model-test bench ci-flow check-floorplan-fails early
+
+model-test:
+	python3 model/test_model.py
+
+bench:
+	signoff run signoff/gme.toml --only lock,design,bench -j $(THREADS) --out build/signoff/bench
+
+early: stitch
+	signoff run signoff/gme.toml --early $(BUILD)/gme_stitch.odb -j $(THREADS) --out build/signoff/early
+
+clean:
+	rm -rf $(STAMPS) $(LOGS) $(BUILD)/reports $(BUILD)/check $(BUILD)/*.odb $(BUILD)/*.def $(BUILD)/*.v $(BUILD)/*.png $(BUILD)/abc.constr
