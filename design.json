@@ -88,7 +88,7 @@
     "data": [
       "tests/cases"
     ],
-    "seconds": 8,
+    "seconds": 11,
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",

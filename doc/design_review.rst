@@ -24,8 +24,8 @@ First review
      - serious
      - One-entry forward of the pending word when two successive updates fall in one word, and whole-word
        writes.
-     - ``histogram`` run: the all-equal field and the split field, with the peak and the model checked against
-       the reference model.
+     - ``histogram`` run: the all-equal field and the split field, then a field whose few confident vectors make
+       the peak the result, so that the peak is seen at the seed port.
    * - 2
      - Field N + 1 sent at full rate right behind field N waited for N's verify and refit and reached the seed
        port 35,390 cycles after its last vector at H = 4.
@@ -56,8 +56,8 @@ First review
      - serious
      - ``hresetn`` and ``trst_n`` act directly and are timed as synchronous inputs. ``core_rst_n`` keeps its
        two-stage release.
-     - ``resets`` run: an AHB write in the first cycle after ``hresetn`` rises, and an IDCODE read that leaves
-       Test-Logic-Reset on the first ``tck`` after ``trst_n`` rises.
+     - ``resets`` and ``reset_tap`` runs: an AHB write in the first cycle after ``hresetn`` rises, and an IDCODE
+       read that leaves Test-Logic-Reset on the first ``tck`` after ``trst_n`` rises.
    * - 6
      - With ``scan_en`` held high in the shift constraints only shift paths are timed, and a capture path from
        the core tree to the fabric tree misses hold by 1.45 ns.
@@ -84,7 +84,7 @@ First review
        thresholds.
      - minor
      - Both thresholds are sampled at a field's first vector and travel with the field.
-     - ``thresholds`` run: new thresholds written during a field, the field's model checked against the one
+     - ``fields`` run: new thresholds written during a field, the field's model checked against the one
        computed with the old values.
    * - 10
      - Reading and clearing each histogram word is 512 accesses on one port, which delays the peak by about 214
@@ -125,14 +125,15 @@ Second review
      - serious
      - After every core reset both histogram memories are cleared in parallel, and ``vec_ready`` stays low
        until the clear is done.
-     - ``resets`` run: core reset after a field has filled a histogram memory, then a field whose peak differs.
+     - ``reset_core`` run: core reset after a field has filled each histogram memory, then a field whose peak
+       differs.
    * - 14
      - MBIST drives only the BIST pins and shift holds the macros idle, so no test reaches the 631 functional
        input pins. A stuck ``A_DIN`` bit after its launch register ships.
      - serious
      - The BIST controller can run through the functional port: the collar then drives the wrapper's own
        functional pin-edge registers and ``A_BIST_EN`` stays low. The registers' inputs are observed by scan.
-     - ``mbist`` run with both ports.
+     - ``mbist`` run with both ports, and ``mbist_fault`` with a planted fault flagged on both ports.
    * - 15
      - The histogram and candidate macros face each other across 30 um blocked channels with no room for their
        pin-edge registers and about 338 wires a pair.
@@ -146,4 +147,4 @@ Second review
      - minor
      - Reading ``MODEL_T`` copies the rest of that model into a snapshot, from which the other model registers
        are read.
-     - ``ahb`` run: a new model made to arrive between the reads of ``MODEL_T`` and ``MODEL_AB``.
+     - ``registers`` run: a new model made to arrive between the reads of ``MODEL_T`` and ``MODEL_AB``.

@@ -484,17 +484,45 @@ their current value and take the shifted value at Update-DR.
 Floorplan
 ---------
 
-The outline gives 56% utilization at an aspect of 1.4 to 1. The first estimate, from about 530,000 um\ :sup:`2`
-of cells after scan and repair and 971,620 um\ :sup:`2` of macros, is a core of about 1,940 x 1,385 um; the
-outline is fixed at RTL freeze from the placed cell area. The field 0 banks stand along the north edge (R0) and
-the field 1 banks along the south edge (MX), bank ``k`` of field 0 above bank ``k`` of field 1, with every pin
-edge facing the central channel. The histogram and candidate macros form one stack west of the centre, and the
-hypothesis memory stands under the field 0 collar band. The verify array and the field muxes sit in the corridor
-between the stack and the hypothesis memory. Channels between macro backs are 30 um and carry a hard placement
-blockage. Channels between facing pin edges in the stack are widened so that the collars and read registers of
-both macros fit there.
+The field 0 banks stand along the north edge (R0) and the field 1 banks along the south edge (MX), bank ``k`` of
+field 0 above bank ``k`` of field 1, with every pin edge facing the central channel. The histogram and candidate
+macros form one stack west of the centre, and the hypothesis memory stands under the field 0 collar band. The
+verify array and the field muxes sit in the corridor between the stack and the hypothesis memory. Channels between
+macro backs are 30 um and carry a hard placement blockage. The two channels between facing pin edges in the stack
+are 100 um wide and open to placement, so that the collars and read registers of both macros fit there.
 
 The west edge carries the vector and seed ports, the north edge the AHB-Lite ports and the south edge the TAP
-and scan ports. Signals use Metal1 to Metal5. The grid uses Metal1 rails, Metal5 straps across the macros'
-Metal4 supply pins and TopMetal1 straps, with six TopMetal1 taps per rail, three on the north edge and three on
-the south edge. TopMetal2 is left to the chip.
+and scan ports, each group on the edge west of the bank rows. Signals use Metal1 to Metal5. The grid uses Metal1
+rails, Metal5 straps across the macros' Metal4 supply pins and TopMetal1 straps, with six TopMetal1 taps per rail,
+three on the north edge and three on the south edge. TopMetal2 is left to the chip.
+
+Main sizes and margins
+----------------------
+
+**Outline.** The core area is ``(A_cells g + A_macros) / 0.56`` with the height ``sqrt(area / 1.4)`` rounded to
+the 3.78 um row. ``A_cells`` is the synthesized cell area after the floorplan stage removes the ABC buffers,
+507,852 um\ :sup:`2` in the trial run, and ``g`` = 1.26 covers scan replacement, repair buffers and ties, which
+is what the first placed run added. With 971,617 um\ :sup:`2` of macros this gives 2,008.80 x 1,432.62 um, and the
+placed design measured 56.3% utilization. The outline is fixed at RTL freeze from the placed cell area.
+
+**Memory stack.** Two 256 x 48 and two 256 x 32 macros of 118.78 um, two 100 um pin channels and one 30 um back
+channel make a stack of 705 um. Between the collar bands of the two bank rows, 1,432.62 - 2 x 191.34 - 2 x 40 =
+970 um are free, which leaves 132 um above and below the stack. A pin channel of 100 um holds 238 tracks on
+Metal3 and 214 on Metal5 for the 338 switching wires of a histogram pair, and 59,600 um\ :sup:`2` for the
+collars. A 30 um channel would hold about 135 tracks.
+
+**Latency.** At H = 3 the budget above gives 29,850 cycles, 6.7% under the 32,000-cycle bound, so a bubble
+between passes is not affordable. The bench measured 29,204.
+
+**Ports.** The west ports have 8.47 - 3.4 - 0.254 = 4.82 ns inside the block at the slow corner, the north ports
+10.0 - 5.5 - 0.3 = 4.2 ns. ``vec_ready``, ``seed_valid``, ``seed_data`` and ``hrdata`` leave registers
+directly. TDO changes on the falling edge of ``tck``, so it has 25 - 22.5 - 1.5 = 1.0 ns from that edge to its
+pin, which is why ``tdo`` and ``tdo_en`` stand beside their pins and take the root of the ``tck`` tree.
+
+**Memory timing.** A 512-word macro's clock-to-output is 6.45 ns at the slow corner, which leaves 8.47 - 6.45 -
+0.254 = 1.77 ns for the wire to the read register and its setup, so read data is registered at the macro's pin edge
+and nothing else is placed in that path. The inputs need 0.9 to 1.07 ns of hold against 0.34 ns of clock-to-output
+from the pin-edge registers, so each macro's clock is taken about 0.6 ns ahead of its registers.
+
+**Hold buffers.** They are limited to 10% of the cell area. Hold cells on every macro input without the early
+macro clock would take about 6% alone, before shift and capture repair.

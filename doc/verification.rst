@@ -9,15 +9,18 @@ ports. It sends the vectors of the cases in ``tests/cases`` at full rate, with `
 is taken, and compares every header and seed word that leaves the seed port with the case's ``expected.hex``. It
 also checks the port rules on every cycle: ``vec_ready`` low in the cycle after an accepted vector, ``vec_ready``
 and ``seed_valid`` low while ``core_rst_n`` is low, a seed word held unchanged until it is taken, and ``vec_ready``
-rising between 258 and 300 core cycles after ``core_rst_n`` is released. The AHB master checks ``hreadyout`` and
-``hresp`` on every transfer, and the TAP master checks ``tdo_en`` and the instruction capture on every scan.
+rising between 258 and 300 core cycles after ``core_rst_n`` is released. Random back-pressure on the seed port also
+holds the last seed of every field for three cycles, so that the next header is ready behind it. The AHB master
+checks ``hreadyout`` and ``hresp`` on every transfer. The TAP master checks ``tdo_en`` and the instruction capture
+on every scan, and shifts 16 more bits through IDCODE and BIST_STATUS to check their lengths. Every BIST_STATUS
+read also checks that each passing macro reports the cleared first failing address 0.
 
 Each case starts from a core reset, and the bench writes a field's thresholds through AHB after the previous field
 has been opened, so that the core has sampled the old ones. It writes them again after every core reset, because
-the core's copy returns to its reset values while the AHB registers keep theirs. Every run ends with ``BENCH PASS`` or ``BENCH FAIL``.
-An 8 ms watchdog and a time limit on every wait stop a run that hangs. The design is simulated with the kit's
-memory models, except for the field banks, whose model ``tb/gme_sram_fault_model.sv`` behaves as the kit's until a
-fault is planted with ``+sram_fault_instance``, ``+sram_fault_address`` and ``+sram_fault_bit``.
+the core's copy returns to its reset values while the AHB registers keep theirs. Every run ends with ``BENCH PASS``
+or ``BENCH FAIL``. An 8 ms watchdog and a time limit on every wait stop a run that hangs. The design is simulated
+with the kit's memory models, except for the field banks, whose model ``tb/gme_sram_fault_model.sv`` behaves as the
+kit's until a fault is planted with ``+sram_fault_instance``, ``+sram_fault_address`` and ``+sram_fault_bit``.
 
 .. list-table::
    :header-rows: 1
@@ -27,73 +30,72 @@ fault is planted with ``+sram_fault_instance``, ``+sram_fault_address`` and ``+s
      - what it covers
      - design review rows
    * - ``workload``
-     - Four fields of realistic motion back to back at full rate with ``seed_ready`` high. Prints the worst
-       latency from a field's last vector to its first header word as ``FIGURE model_latency_cycles``, and the
-       window of sustained activity for power as ``workload_start_ns`` and ``workload_end_ns``.
+     - Four fields of realistic motion back to back at full rate with ``seed_ready`` high. Prints the worst latency
+       from a field's last vector to its first header word as ``FIGURE model_latency_cycles``, and the window of
+       sustained activity for power as ``workload_start_ns`` and ``workload_end_ns``.
      - 2, 10
    * - ``mbist``
      - TEST_MODE written to 0, a March C- run on the BIST port and then on the functional port, each read through
        BIST_STATUS during the run (done 0) and after it (done 1, no fail flag). ``vec_ready`` must stay low from
-       the start of the first run until the core reset, after which one field must come out right. The window
-       of the BIST-port run is printed as ``mbist_start_ns`` and ``mbist_end_ns``.
+       the start of the first run until the core reset, after which one field must come out right. The window of
+       the BIST-port run is printed as ``mbist_start_ns`` and ``mbist_end_ns``.
      - 4, 14
    * - ``mbist_fault``
-     - Bit 17 of word 421 of field 1 bank 2 inverted on every write. Both runs must flag macro 6 alone, with 421
-       as its first failing address.
+     - Bit 17 of word 421 of field 1 bank 2 inverted on every write. Both runs must flag macro 6 alone, with 421 as
+       its first failing address.
      - 4, 14
    * - ``histogram``
      - A field of 2,040 equal vectors, and a field of 1,000 pan vectors followed by 1,040 alternating between two
-       bins, then a field whose confident vectors lie in a 4 x 3 patch so that the peak decides the model. The
-       bins are not visible at the ports, so the peak is checked through that field's model.
+       bins, then a field whose confident vectors lie in a 4 x 3 patch so that the peak decides the model. The bins
+       are not visible at the ports, so the peak is checked through that field's model.
      - 1
    * - ``degenerate``
      - Confidence threshold 255, a single confident vector at (10, 5), a 2 x 2 confident patch and residual
        threshold 0, with random back-pressure on the seed port and gaps in the vectors.
      - 3
    * - ``fields``
-     - Two fields whose thresholds are overwritten during the ingest and again during the verify of each, then
-       two full fields and a short field of 1,000 vectors, then a long field of 2,100 vectors and a full field.
+     - Two fields whose thresholds are overwritten during the ingest and again during the verify of each, then two
+       full fields and a short field of 1,000 vectors, then a long field of 2,100 vectors and a full field.
      - 9
    * - ``stall``
      - ``seed_ready`` held low from the first header for 53,000 cycles, time for three more fields at the verify
        rate. At most three fields may be accepted and ``vec_ready`` must be low at the end. All four models and
-       their seeds must then come out right.
+       their seeds must then come out right under random back-pressure.
      - 12
    * - ``registers``
-     - Reset value, width and read-only behaviour of every register, unmapped words, a read right after a write
-       to the same register, IDLE, BUSY, unselected, byte and halfword transfers. MODEL_T read for one model,
-       then MODEL_AB, MODEL_INFO and MODEL_FIELD read after the next model arrives. A core reset alone keeps the
-       fabric's model, and ``hresetn`` alone clears it. On the TAP: instruction capture, IDCODE, BYPASS under
-       its own and three unused codes, BIST_CONTROL capture, scans through the pause and exit states of both
-       controllers, and TEST_MODE set and cleared by ``trst_n`` while
-       both scanned domains are held in reset.
+     - Reset value, width and read-only behaviour of every register, unmapped words, a read right after a write to
+       the same register, IDLE, BUSY, unselected, byte and halfword transfers. MODEL_T read for one model, then
+       MODEL_AB, MODEL_INFO and MODEL_FIELD read after the next model arrives. A core reset alone keeps the
+       fabric's model, and ``hresetn`` alone clears it. On the TAP: instruction capture, IDCODE, BYPASS under its
+       own and three unused codes, BIST_CONTROL capture, scans through the pause and exit states of both
+       controllers, and TEST_MODE set and cleared by ``trst_n`` while both scanned domains are held in reset.
      - 16
    * - ``reset_core``
-     - ``core_rst_n`` for its minimum of 3 cycles at each of 16 successive core cycles of a threshold transfer,
-       in the middle of a field's ingest and in the middle of its seed stream at random points, and 20 cycles
-       after the last vector of an all-equal field, before its histogram is searched and cleared. The all-equal
-       field is sent once with parity 0 and once with parity 1, so that each histogram memory holds 2,040
-       counts in one bin at a reset. The vector after each reset waits on the port and must be taken as soon
-       as ``vec_ready`` rises. The three fields that follow each of these resets use both histogram memories
-       and must come out right.
+     - ``core_rst_n`` for its minimum of 3 cycles at each of 16 successive core cycles of a threshold transfer, in
+       the middle of a field's ingest and in the middle of its seed stream at random points, and 20 cycles after
+       the last vector of an all-equal field, before its histogram is searched and cleared. The all-equal field is
+       sent once with parity 0 and once with parity 1, so that each histogram memory holds 2,040 counts in one bin
+       at a reset. The vector after each reset waits on the port and must be taken as soon as ``vec_ready`` rises.
+       The three fields that follow each of these resets use both histogram memories and must come out right.
      - 13
    * - ``reset_model``
-     - ``core_rst_n`` at each of the 16 core cycles from 3 before to 12 after the header of a field, which
-       covers the four phases of the transfer of its model to the fabric. The field's timing from a core reset repeats exactly, so each
-       pass moves the reset by one cycle. STATUS must count the model once or not at all, and the next model
-       must cross normally.
+     - ``core_rst_n`` at each of the 16 core cycles from 3 before to 12 after the header of a field, which covers
+       the four phases of the transfer of its model to the fabric. The field's timing from a core reset repeats
+       exactly, so each pass moves the reset by one cycle. STATUS must count the model once or not at all, and the
+       next model must cross normally.
      - 13
    * - ``resets``
      - ``hresetn`` for one cycle at each of 14 successive ``hclk`` cycles of a threshold transfer, and at
        successive cycles after each of three models reaches the fabric, with a field in flight that must not be
-       disturbed. Every release is followed by a write in its first cycle that must take effect. ``trst_n`` in
-       the middle of a BYPASS shift, then an IDCODE read that leaves Test-Logic-Reset on the first rising edge.
-       Finally all three resets together at their minimum lengths at a random point, with the first access on
-       each port right after it.
+       disturbed. Every release is followed by a write in its first cycle that must take effect. ``trst_n`` in the
+       middle of a BYPASS shift, then an IDCODE read that leaves Test-Logic-Reset on the first rising edge. Finally
+       all three resets together at their minimum lengths at a random point, with the first access on each port
+       right after it.
      - 5
    * - ``reset_tap``
-     - ``trst_n`` in the middle of an instruction shift, at twelve successive half core cycles after the BIST
-       run bit is set, and at six successive ``tck`` cycles around the end of a run. A run that ended before
-       ``trst_n`` must still read done with no fail flag. ``core_rst_n`` during a run, with the run bit still
-       set, must start a new run that passes.
+     - ``trst_n`` in the middle of an instruction shift, at twelve successive half core cycles after the BIST run
+       bit is set, and at six successive ``tck`` cycles around the end of a run. A run that ended before ``trst_n``
+       must still read done with no fail flag. ``core_rst_n`` during a run, with the run bit cleared before its
+       release, must leave done 0 and no fail flag, and ``vec_ready`` must rise. ``core_rst_n`` during a run with
+       the run bit still set must start a new run that passes.
      - 5
