@@ -1,6 +1,6 @@
 # Roanoke-GME build
 
-THREADS ?= 8
+THREADS ?= 6
 BUILD := build/flow
 STAMPS := $(BUILD)/stamps
 LOGS := $(BUILD)/logs
@@ -20,6 +20,8 @@ MACRO_LEFS := $(foreach size,512x32 256x48 256x32 256x64,$(KIT_LEF)/sg13g2_sram/
 empty :=
 comma := ,
 LEFS := $(subst $(empty) $(empty),$(comma),$(KIT_LEF)/sg13g2_stdcell/lef/sg13g2_tech.lef $(KIT_LEF)/sg13g2_stdcell/lef/sg13g2_stdcell.lef $(MACRO_LEFS))
+GDS_FILES := $(subst $(empty) $(empty),$(comma),$(KIT_LEF)/sg13g2_stdcell/gds/sg13g2_stdcell.gds $(foreach size,512x32 256x48 256x32 256x64,$(KIT_LEF)/sg13g2_sram/gds/RM_IHPSG13_1P_$(size)_c2_bm_bist.gds))
+VIEWS := build/views
 SDC := $(wildcard constraints/*.sdc)
 
 # Run a stage when the content of its inputs or settings changed
@@ -42,7 +44,7 @@ define stage
 	fi
 endef
 
-.PHONY: ci bench early model-test synth synth-units floorplan scan pdn place stitch congestion picture timing $(addprefix timing-,$(MODES)) check-floorplan check-floorplan-fails ci-flow clean
+.PHONY: ci bench early model-test synth synth-units floorplan scan pdn place stitch congestion picture timing $(addprefix timing-,$(MODES)) check-floorplan check-floorplan-fails ci-flow clean cts global-route route final final-picture timing-cts timing-route timing-final views signoff
 
 synth:
 	$(call stage,synth,flow/synth.tcl $(RTL_FILES),$(BUILD)/gme_synth.v,yosys -c flow/synth.tcl,$(CLOCK_PERIOD_PS))
@@ -77,6 +79,33 @@ $(addprefix timing-,$(MODES)): timing-%: stitch
 	$(call stage,timing-$*,flow/timing.tcl $(KIT) $(SDC) $(BUILD)/gme_stitch.odb,$(BUILD)/reports/timing_$*_stitch.txt,env MODE=$* STAGE=stitch openroad -exit flow/timing.tcl)
 	@grep "^timing:" $(LOGS)/timing-$*.log
 
+cts: stitch
+	$(call stage,cts,flow/cts.tcl flow/cts_shift.tcl $(KIT) $(SDC) $(BUILD)/gme_stitch.odb,$(BUILD)/gme_cts.odb,sh -c "openroad -exit flow/cts.tcl && openroad -exit flow/cts_shift.tcl")
+	@grep -E "^(cts|scan clock):|^(worst slack|tns|Design area)" $(LOGS)/cts.log
+
+global-route: cts
+	$(call stage,global-route,flow/global_route.tcl $(KIT) $(SDC) $(BUILD)/gme_cts.odb,$(BUILD)/gme_grt.odb,openroad -exit flow/global_route.tcl)
+	@grep -E "GRT-0096|Total overflow|^(worst slack|tns|Design area)|ANT-" $(LOGS)/global-route.log
+
+route: global-route
+	$(call stage,route,flow/route.tcl $(KIT) $(BUILD)/gme_grt.odb,$(BUILD)/gme_route.odb,openroad -exit flow/route.tcl)
+	@grep -E "DRT-0199|Number of violations|ANT-|^route:" $(LOGS)/route.log | tail -n 6
+
+# Time a routed or clocked stage in every mode: make timing-route, timing-cts
+timing-cts timing-route timing-final: timing-%: %
+	@for mode in $(MODES); do \
+	    env MODE=$$mode STAGE=$* openroad -exit flow/timing.tcl > $(LOGS)/timing-$$mode-$*.log 2>&1 || { tail -n 20 $(LOGS)/timing-$$mode-$*.log; exit 1; }; \
+	    grep "^timing:" $(LOGS)/timing-$$mode-$*.log; \
+	done
+
+final: route
+	$(call stage,final,flow/final.tcl flow/stream.py $(BUILD)/gme_route.odb,$(BUILD)/gme_final.gds,sh -c "openroad -exit flow/final.tcl && klayout -zz -r flow/stream.py -rd def_path=$(BUILD)/gme_final.def -rd gds_path=$(BUILD)/gme_final.gds -rd lyt=$(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.lyt -rd layer_map=$(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.map -rd lefs=$(LEFS) -rd gds_files=$(GDS_FILES)")
+	@grep -E "^(final|stream):" $(LOGS)/final.log
+
+final-picture: final
+	$(call stage,final-picture,flow/picture.py $(BUILD)/gme_final.def,$(BUILD)/gme_final.png,klayout -zz -r flow/picture.py -rd def_path=$(BUILD)/gme_final.def -rd png_path=$(BUILD)/gme_final.png -rd lefs=$(LEFS) -rd routed=1)
+	@grep "^picture:" $(LOGS)/final-picture.log
+
 congestion: stitch
 	$(call stage,congestion,flow/congestion.tcl $(KIT) $(BUILD)/gme_stitch.odb,$(BUILD)/reports/congestion.txt,openroad -exit flow/congestion.tcl)
 	@grep -A12 "Final congestion report" $(BUILD)/reports/congestion.txt
@@ -84,6 +113,28 @@ congestion: stitch
 picture: stitch
 	$(call stage,picture,flow/picture.tcl flow/picture.py $(BUILD)/gme_stitch.odb,$(BUILD)/gme_stitch.png,sh -c "openroad -exit flow/picture.tcl && klayout -zz -r flow/picture.py -rd def_path=$(BUILD)/gme_stitch.def -rd png_path=$(BUILD)/gme_stitch.png -rd lefs=$(LEFS)")
 	@grep "^picture:" $(LOGS)/picture.log
+
+# Hand-off views: GDS, abstract LEF, netlist, and per corner the Liberty model and SPEF, per mode the SDC
+# Each Liberty view is written in a session that loads its corner alone.
+views: final
+	@mkdir -p $(VIEWS)
+	cp $(BUILD)/gme_final.gds $(VIEWS)/gme.gds
+	cp $(BUILD)/gme_final.lef $(VIEWS)/gme.lef
+	cp $(BUILD)/gme_final.v $(VIEWS)/gme.v
+	@for view in func:slow func:fast shift:slow mbist:slow; do \
+	    mode=$${view%:*}; corner=$${view#*:}; \
+	    env MODE=$$mode CORNER=$$corner VIEWS_DIR=$(VIEWS) openroad -exit flow/views.tcl > $(LOGS)/views-$$mode-$$corner.log 2>&1 \
+	        || { tail -n 20 $(LOGS)/views-$$mode-$$corner.log; echo "views: $$mode at $$corner FAILED"; exit 1; }; \
+	    grep "^views:" $(LOGS)/views-$$mode-$$corner.log; \
+	done
+
+# Rebuild from a clean tree to GDS, then run the sign-off and the project's own checks
+signoff:
+	$(MAKE) clean
+	$(MAKE) ci-flow timing-route final final-picture views THREADS=$(THREADS)
+	signoff run signoff/gme.toml -j $(THREADS)
+	@$(MAKE) -n own-checks > /dev/null 2>&1 || { echo "signoff: no own-checks target, scripts/checks.mk must define it"; exit 1; }
+	$(MAKE) own-checks THREADS=$(THREADS)
 
 check-floorplan: stitch
 	$(call stage,check-floorplan,scripts/check_floorplan.tcl $(BUILD)/gme_stitch.odb $(wildcard flow/*.tcl),$(BUILD)/reports/check_floorplan.txt,env DATABASE=$(BUILD)/gme_stitch.odb openroad -exit scripts/check_floorplan.tcl)
@@ -108,10 +159,14 @@ model-test:
 	python3 model/test_model.py
 
 bench:
-	signoff run signoff/gme.toml --only lock,design,bench -j $(THREADS) --out build/signoff/bench
+	signoff run signoff/gme.toml --only lock,design,bench,mutants -j $(THREADS) --out build/signoff/bench
 
 early: stitch
 	signoff run signoff/gme.toml --early $(BUILD)/gme_stitch.odb -j $(THREADS) --out build/signoff/early
 
 clean:
-	rm -rf $(STAMPS) $(LOGS) $(BUILD)/reports $(BUILD)/check $(BUILD)/*.odb $(BUILD)/*.def $(BUILD)/*.v $(BUILD)/*.png $(BUILD)/abc.constr
+	rm -rf $(STAMPS) $(LOGS) $(BUILD)/reports $(BUILD)/check $(BUILD)/*.odb $(BUILD)/*.def $(BUILD)/*.v $(BUILD)/*.png $(BUILD)/abc.constr \
+	    $(BUILD)/*.gds $(BUILD)/*.lef $(BUILD)/*.spef $(VIEWS)
+
+# Own sign-off scripts
+-include scripts/checks.mk

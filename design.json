@@ -88,7 +88,7 @@
     "data": [
       "tests/cases"
     ],
-    "seconds": 11,
+    "seconds": 13,
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",

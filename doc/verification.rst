@@ -51,7 +51,9 @@ kit's until a fault is planted with ``+sram_fault_instance``, ``+sram_fault_addr
      - 1
    * - ``degenerate``
      - Confidence threshold 255, a single confident vector at (10, 5), a 2 x 2 confident patch and residual
-       threshold 0, with random back-pressure on the seed port and gaps in the vectors.
+       threshold 0, with random back-pressure on the seed port and gaps in the vectors. Then two fields at residual
+       thresholds 3 and 2 against 1.5 qpel of noise, in which the best slot leads the next by two inliers, so that
+       a prediction error of 1/64 qpel in one model position of the verify array can change the model.
      - 3
    * - ``fields``
      - Two fields whose thresholds are overwritten during the ingest and again during the verify of each, then two
@@ -99,3 +101,49 @@ kit's until a fault is planted with ``+sram_fault_instance``, ``+sram_fault_addr
        release, must leave done 0 and no fail flag, and ``vec_ready`` must rise. ``core_rst_n`` during a run with
        the run bit still set must start a new run that passes.
      - 5
+
+Mutants
+-------
+
+The mutant check of the sign-off command draws 30 mutants over all modules and 20 more in control logic. The 12
+runs catch 26 of the 30 and 18 of the 20. A proof showed that one more mutant of the first draw and two of the
+second change no output, and the check replaced them. The six survivors below change no port in any cycle, so no
+test can catch them. Each is listed with its number in the check's list and the reason.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 64
+
+   * - mutant
+     - change
+     - why no port sees it
+   * - 1
+     - ``bist_read_enable_q`` of field 0 bank 1 loses its reset
+     - The BIST bus is idle in reset, so the register loads 0 at the first core clock edge of a reset. Before that
+       edge it drives only ``A_BIST_REN``, while ``A_BIST_MEN`` is low and the macro clock is gated off.
+   * - 5
+     - candidate memory 0 is read in every cycle while the generator's parity is 0
+     - The generator takes read data only three cycles after its own reads, and an ingest write to the same
+       memory wins the address and the write enable. The extra reads only reload the read data register
+       between the reads that the generator uses. The assertion in ``gme_memories`` against a read and a write of
+       one candidate memory in one cycle fails on this mutant in RTL simulation, but the check simulates its
+       mutants without assertions.
+   * - 6
+     - ``element_q[0]`` of the BIST controller is set when a run is aborted during the march
+     - After the abort no access is made, so the element drives only the BIST data onto idle macro pins. The
+       reads made before the abort are compared with the data of their own cycle, and the next run loads element
+       0 before its first access.
+   * - 18
+     - the threshold receiver captures in every cycle of the synchronized request, not only the first
+     - The fabric loads new threshold data only after the core's acknowledge has dropped, and after ``hresetn``
+       only after 8 cycles with the acknowledge low, so every extra capture takes the value already held.
+   * - 90
+     - the candidate read select follows the parity when no read is pending, instead of when one is
+     - The generator's parity is fixed from its start until its last read has returned, so both rules give the
+       same select for every read that the generator uses.
+   * - 98
+     - the generator draws in every cycle of its VECTOR state, not only twice
+     - The five extra draws of each solved pair read candidates that arrive after the generator has left VECTOR,
+       when it ignores them, and the draw LFSR is reloaded from its committed state before the next slot. In the
+       ``workload``, ``fields``, ``histogram`` and ``stall`` runs the generator writes the same models in the
+       same cycles, with 2,520 extra candidate reads in the ``workload`` run.

@@ -240,6 +240,13 @@ def case_small():
     return [gm.Field(realistic(1201, (20, -8), 0.0, 0.0, 1.0, 0.10))]
 
 
+def case_tight():
+    return [
+        gm.Field(realistic(1328, (18, -7), 0.01, 0.003, 1.5, 0.15), residual_threshold=3),
+        gm.Field(realistic(1326, (18, -7), 0.01, 0.003, 1.5, 0.15), residual_threshold=2),
+    ]
+
+
 CASES = {
     "workload": case_workload,
     "hist_equal": case_hist_equal,
@@ -254,6 +261,7 @@ CASES = {
     "stall": case_stall,
     "reset_hist": case_reset_hist,
     "small": case_small,
+    "tight": case_tight,
 }
 
 
@@ -368,6 +376,16 @@ def report_long(fields):
     print(f"  field 1 if the extra vectors opened it: output {'changes' if changed else 'unchanged'}")
 
 
+def report_tight(fields, results):
+    for number, (field_in, result) in enumerate(zip(fields, results)):
+        order = np.argsort(-result.scores, kind="stable")
+        runner = int(order[1])
+        model, _, _, _ = gm.refit(result.store, result.hypotheses[runner], field_in.residual_threshold)
+        print(f"  field {number}: best slot {result.best_slot} count {result.best_count}, next slot {runner} "
+              f"count {result.scores[runner]}; refit from the next slot: model "
+              f"{'changes' if model != result.model else 'unchanged'}")
+
+
 def readme_text(summary):
     return "\n".join([
         "Test cases of the Roanoke-GME testbench",
@@ -412,6 +430,12 @@ def readme_text(summary):
         "  short        Field 2 has the motion of field 0 in the same banks, so blocks left over",
         "               from field 0 in place of the zero padding change its result.",
         "  long         The 60 extra vectors of field 0 are confident and far from the motion.",
+        "  tight        Residual thresholds of 3 and 2 against vectors with 1.5 qpel of noise, so",
+        "               that slot 8 of field 0 leads slot 88 by two inliers and another best slot",
+        "               gives another refit. The best slot of field 1 is 127, which holds the",
+        "               model of field 0. A prediction error of 1/64 qpel in the third model",
+        "               position of the verify array (slots 2, 5, 8 ...) moves inliers and changes",
+        "               the result.",
         "  single       The confident vector is at block (10, 5).",
         "  patch2x2     The confident vectors are at blocks (20, 10) to (21, 11).",
         "",
@@ -460,6 +484,8 @@ def main():
             report_short(fields)
         elif name == "long":
             report_long(fields)
+        elif name == "tight":
+            report_tight(fields, results)
 
     if not arguments.cases:
         with open(os.path.join(output, "README.txt"), "w") as handle:
