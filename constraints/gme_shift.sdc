@@ -11,10 +11,10 @@ set_clock_uncertainty -setup 1.5 [get_clocks tck]
 set_clock_uncertainty -hold 0.05 [get_clocks tck]
 
 # Select the scan clock
-# The TAP's test-mode register holds scan_mode high through shift and capture, so core and fabric both run on test_clk.
-set_case_analysis 1 [get_pins u_core_clock_mux.u_cell/S]
-# Same select on the fabric mux, for the same reason.
-set_case_analysis 1 [get_pins u_fabric_clock_mux.u_cell/S]
+# The TAP's test-mode register holds scan_mode high through shift and capture. The value is set at the register's output, so
+# it reaches every load behind the placement buffers: both clock muxes, the core reset bypass and the
+# macro enables and clock-gate test pins.
+set_case_analysis 1 [get_pins -of_objects [get_nets scan_mode] -filter "direction == output"]
 
 source constraints/gme_boundary.sdc
 source /opt/signoff/sdc.tcl
