@@ -25,12 +25,19 @@ proc read_kit_lefs {} {
 }
 
 # Load slow and fast corners, macros in both
-define_corners slow fast
-read_liberty -corner slow $stdcell_dir/lib/sg13g2_stdcell_slow_1p08V_125C.lib
-read_liberty -corner fast $stdcell_dir/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
-foreach master $macro_masters {
-    read_liberty -corner slow $sram_dir/lib/${master}_slow_1p08V_125C.lib
-    read_liberty -corner fast $sram_dir/lib/${master}_fast_1p32V_m55C.lib
+# A timing view is written with one corner alone, so CORNERS can name one.
+set corners [expr {[info exists ::env(CORNERS)] ? $::env(CORNERS) : {slow fast}}]
+set corner_views {
+    slow {sg13g2_stdcell_slow_1p08V_125C _slow_1p08V_125C}
+    fast {sg13g2_stdcell_fast_1p32V_m40C _fast_1p32V_m55C}
+}
+define_corners {*}$corners
+foreach corner $corners {
+    lassign [dict get $corner_views $corner] stdcell_view macro_view
+    read_liberty -corner $corner $stdcell_dir/lib/$stdcell_view.lib
+    foreach master $macro_masters {
+        read_liberty -corner $corner $sram_dir/lib/$master$macro_view.lib
+    }
 }
 
 # Stop on constraints that match nothing
@@ -80,4 +87,46 @@ proc clock_root {iterm} {
         set iterm $next
     }
     return ""
+}
+
+# Proc to string repeaters from a net's driver to one load along a path of corners
+# The repeaters go in from the load backwards, one for each spacing of the path's length.
+proc add_repeaters {load_pin corners spacing prefix} {
+    set length 0.0
+    set steps {}
+    foreach from [lrange $corners 0 end-1] to [lrange $corners 1 end] {
+        set step [expr {abs([lindex $to 0] - [lindex $from 0]) + abs([lindex $to 1] - [lindex $from 1])}]
+        lappend steps [list $from $to $step]
+        set length [expr {$length + $step}]
+    }
+    set count [expr {max(0, int(ceil($length / $spacing)) - 1)}]
+    for {set index $count} {$index >= 1} {incr index -1} {
+        set along [expr {$length * $index / ($count + 1)}]
+        foreach step $steps {
+            lassign $step from to size
+            if {$along <= $size} {
+                set fraction [expr {$size > 0 ? $along / $size : 0.0}]
+                set point [list [expr {[lindex $from 0] + ([lindex $to 0] - [lindex $from 0]) * $fraction}] \
+                    [expr {[lindex $from 1] + ([lindex $to 1] - [lindex $from 1]) * $fraction}]]
+                break
+            }
+            set along [expr {$along - $size}]
+        }
+        set net [get_nets -of_objects [get_pins $load_pin]]
+        insert_buffer -buffer_cell sg13g2_buf_16 -net $net -load_pins [get_pins $load_pin] -location $point \
+            -buffer_name ${prefix}_$index
+        set load_pin ${prefix}_$index/A
+    }
+    return $count
+}
+
+# Proc to give a pin's clock latency at the slow corner in ns
+proc slow_latency {pin_name} {
+    sta::worst_slack_cmd max
+    set vertex [lindex [[get_pins $pin_name] vertices] 0]
+    set found [::clock_arrival::at_vertex $vertex rise]
+    if {[dict size $found] != 1 || ![dict exists [lindex $found 1] slow]} {
+        error "flow: no single clock latency at $pin_name: $found"
+    }
+    return [sta::time_sta_ui [dict get [lindex $found 1] slow]]
 }

@@ -16,8 +16,10 @@ view.max_hier()
 view.set_config("background-color", "#ffffff")
 view.set_config("text-visible", "false")
 
-# Show outlines, blockages and the top straps only
+# Show outlines, blockages and the top straps, and the signal layers once routed
 shown = ("OUTLINE", "PLACEMENT_BLK", "TopMetal1")
+if "routed" in globals():
+    shown = ("OUTLINE", "Metal2", "Metal3", "Metal4", "Metal5", "TopMetal1")
 layer = view.begin_layers()
 while not layer.at_end():
     properties = layer.current()

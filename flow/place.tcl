@@ -10,10 +10,46 @@ set ::env(MAX_ROUTING_LAYER) Metal5
 source $platform_dir/setRC.tcl
 set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
 
+# Keep the TAP in the south-west corner beside its pins
+# The falling-edge TDO registers are clocked from the root of the tck tree, and trst_n reaches them against a budget
+# counted from the tree's mean arrival, so that tree must stay short. Left free, the placer pulls the BIST status
+# registers towards the macros and spreads the tree over the die. The region lies west of the south bank row and
+# under the memory stack.
+set block [ord::get_db_block]
+set tap_east 1e12
+set tap_north 1e12
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set box [$inst getBBox]
+    if {[string match u_memories.u_field1_bank0.* $name] && [[$inst getMaster] isBlock]} {
+        set tap_east [expr {[$box xMin] - round(10.0 * [$block getDefUnits])}]
+    } elseif {[regexp {u_memories\.u_(candidate|histogram)} $name] && [[$inst getMaster] isBlock]} {
+        set tap_north [expr {min($tap_north, [$box yMin])}]
+    }
+}
+set tap_region [odb::dbRegion_create $block tap]
+odb::dbBox_create $tap_region 0 0 $tap_east $tap_north
+set tap_group [odb::dbGroup_create $tap_region tap]
+set tap_registers 0
+foreach inst [$block getInsts] {
+    set clock [$inst findITerm CLK]
+    if {[[$inst getMaster] isSequential] && $clock ne "NULL" && [clock_root $clock] eq "tck"} {
+        $tap_group addInst $inst
+        incr tap_registers
+    }
+}
+puts [format "place: %d TAP registers kept in %.0f x %.0f um" $tap_registers \
+    [expr {$tap_east / double([$block getDefUnits])}] [expr {$tap_north / double([$block getDefUnits])}]]
+
 # Place timing-driven
 # Cells keep a site of padding on each side, which leaves room for the router's pin access.
 set_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_dfrbpq_2}
 global_placement -timing_driven -density $::env(PLACE_DENSITY) -pad_left 1 -pad_right 1
+
+# Drop the TAP region once placed
+# The detailed placer crashes on a group with cell padding, and the registers stay near where the region put them.
+odb::dbGroup_destroy $tap_group
+odb::dbRegion_destroy $tap_region
 estimate_parasitics -placement
 
 # Repair slew, capacitance and fanout

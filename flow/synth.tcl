@@ -25,12 +25,19 @@ foreach macro $macros {
     read_liberty -lib $macro_dir/${macro}_slow_1p08V_125C.lib
 }
 
-# Elaborate
+# Elaborate with the units as modules
 puts "synth: reading [llength $::env(RTL_FILES)] source files"
-read_slang --ignore-assertions --top $::env(TOP) {*}$::env(RTL_FILES)
+read_slang --ignore-assertions --best-effort-hierarchy --top $::env(TOP) {*}$::env(RTL_FILES)
 hierarchy -check -top $::env(TOP)
 
-# Flatten and keep register names
+# Keep each memory wrapper apart until mapping is done
+# Flat optimization merges the equal pin-edge and collar registers of different wrappers into one flop that drives
+# every macro across the die. Each wrapper is therefore mapped as a module of its own and flattened after mapping,
+# with no merge pass after that.
+setattr -mod -set keep_hierarchy 1 gme_sram_1p*
+select -assert-count 13 gme_sram_1p*/t:RM_IHPSG13_*
+
+# Flatten the rest and keep register names
 synth -top $::env(TOP) -flatten
 opt_clean -purge
 splitnets
@@ -48,8 +55,26 @@ close $constraints
 abc -liberty $stdcell_lib {*}$dont_use_args -constr $build/abc.constr -D $::env(CLOCK_PERIOD_PS) \
     -script "+strash;dch;map -B 0.9;topo;stime -c;buffer -c;upsize -c;dnsize -c"
 
+# Flatten the memory wrappers
+setattr -mod -unset keep_hierarchy gme_sram_1p*
+flatten
 splitnets
 opt_clean -purge
+
+# Check that every wrapper has its own pin-edge, collar and read-data registers
+set wrappers {field0_bank0 field0_bank1 field0_bank2 field0_bank3 field1_bank0 field1_bank1 field1_bank2 field1_bank3
+    histogram0 histogram1 candidate0 candidate1 hypothesis}
+set registers {enable_q write_enable_q read_enable_q address_q write_data_q bist_active_q bist_enable_q
+    bist_memory_enable_q bist_write_enable_q bist_read_enable_q bist_address_q bist_data_q read_pending_q read_data
+    bist_check_q bist_compare_q bist_expect_q bist_compare_address_q bist_fail bist_fail_address}
+foreach wrapper $wrappers {
+    foreach register $registers {
+        select -assert-min 1 "$::env(TOP)/c:u_memories.u_$wrapper.$register*"
+    }
+}
+puts "synth: [llength $wrappers] wrappers have their own [llength $registers] register groups"
+
+# Tie constants and buffer the ports
 hilomap -singleton -hicell sg13g2_tiehi L_HI -locell sg13g2_tielo L_LO
 insbuf -buf sg13g2_buf_1 A X
 

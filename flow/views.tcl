@@ -1,0 +1,23 @@
+# Hand-off views of one mode at one corner
+
+set ::env(CORNERS) $::env(CORNER)
+source flow/kit.tcl
+set mode $::env(MODE)
+set corner $::env(CORNER)
+set views $::env(VIEWS_DIR)
+read_db $build/gme_final.odb
+set ::clock_tree_built 1
+read_constraints constraints/gme_$mode.sdc
+
+# Extract parasitics with the kit's rules
+# The rules hold one process corner, so both corners' SPEF come from the same extraction.
+extract_parasitics -ext_model_file $platform_dir/IHP_rcx_patterns.rules
+write_spef $views/gme_$corner.spef
+read_spef $views/gme_$corner.spef
+
+# Write the constraints as resolved on the layout
+write_sdc $views/gme_${mode}_$corner.sdc
+
+# Write the timing model
+write_timing_model -library_name gme_${mode}_$corner -cell_name gme $views/gme_${mode}_$corner.lib
+puts "views: wrote $mode at $corner to $views"

@@ -1,0 +1,215 @@
+# Own sign-off checks
+
+# Database and folders
+# Every check reads CHECK_DB (make own-checks CHECK_DB=build/flow/gme_cts.odb for an earlier stage) and writes
+# into a folder named after it. The fault tests break copies of the same database.
+CHECKS := build/checks
+CHECK_DB ?= build/flow/gme_final.odb
+CHECK_NAME := $(basename $(notdir $(CHECK_DB)))
+CHECK_DIR := $(CHECKS)/$(CHECK_NAME)
+CHECK_THREADS ?= 3
+CHECK_MODES := func shift mbist
+OPENROAD_CHECK := openroad -threads $(CHECK_THREADS) -exit
+
+# Simulation models
+STDCELL_LIBERTY := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+STDCELL_VERILOG := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
+SRAM_VERILOG := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
+SRAM_MODELS := $(SRAM_VERILOG)/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+    $(foreach size,512x32 256x48 256x32 256x64,$(SRAM_VERILOG)/RM_IHPSG13_1P_$(size)_c2_bm_bist.v)
+
+.PHONY: own-checks own-checks-fails scan-chains scan-chains-fails scan-shift scan-shift-fails reset-x reset-x-fails \
+    insertion-delay insertion-delay-fails hold-buffers hold-buffers-fails power-runs power-runs-fails
+
+# Keep the netlists, definitions and simulations between runs
+.PRECIOUS: $(CHECKS)/%/gme.v $(CHECKS)/%/gme_scan_chains.txt $(CHECKS)/%/scan_shift/Vscan_shift_tb \
+    $(CHECKS)/%/reset_x.vvp $(CHECKS)/%/gme.odb
+
+# Fail on a database that is not there
+# A check that cannot run fails, so a missing stage is never skipped.
+%.odb:
+	@echo "checks: FAIL $@ does not exist"; exit 1
+
+$(CHECK_DIR)/gme.odb: $(CHECK_DB)
+	@mkdir -p $(@D)
+	ln -sfn $(abspath $<) $@
+
+# Faulty copies
+$(CHECK_DIR)/fault_chain/gme.odb: $(CHECK_DIR)/gme.odb $(CHECK_DIR)/gme_scan_chains.txt scripts/inject_fault.tcl
+$(CHECK_DIR)/fault_reset/gme.odb $(CHECK_DIR)/fault_clock/gme.odb $(CHECK_DIR)/fault_hold/gme.odb: \
+    $(CHECK_DIR)/gme.odb scripts/inject_fault.tcl
+$(addprefix $(CHECK_DIR)/,$(addsuffix /gme.odb,fault_chain fault_reset fault_clock fault_hold)):
+	@mkdir -p $(@D)
+	@env DATABASE=$(CHECK_DIR)/gme.odb DEFINITION=$(CHECK_DIR)/gme_scan_chains.txt OUTPUT=$@ \
+	    FAULT=$(patsubst fault_%,%,$(notdir $(@D))) openroad -threads 1 -exit scripts/inject_fault.tcl \
+	    > $(@D)/inject_fault.log 2>&1 || { tail -n 20 $(@D)/inject_fault.log; rm -f $@; exit 1; }
+	@grep "^inject_fault:" $(@D)/inject_fault.log | grep -v "reading\|wrote"
+
+# Netlist without fill
+$(CHECKS)/%/gme.v: $(CHECKS)/%/gme.odb scripts/write_netlist.tcl
+	@env DATABASE=$< NETLIST=$@ openroad -threads 1 -exit scripts/write_netlist.tcl > $(@D)/write_netlist.log 2>&1 \
+	    || { tail -n 20 $(@D)/write_netlist.log; rm -f $@; exit 1; }
+	@echo "checks: wrote $@"
+
+# Chain definition
+# A definition with problems is kept beside the target for diagnosis, and the target is not written.
+$(CHECKS)/%/gme_scan_chains.txt: $(CHECKS)/%/gme.odb scripts/scan_chains.tcl
+	@if env DATABASE=$< DEFINITION=$@.new $(OPENROAD_CHECK) scripts/scan_chains.tcl > $(@D)/scan_chains.log 2>&1; then \
+	    mv $@.new $@; \
+	else \
+	    grep "^scan_chains:" $(@D)/scan_chains.log || tail -n 20 $(@D)/scan_chains.log; exit 1; \
+	fi
+
+scan-chains: $(CHECK_DIR)/gme_scan_chains.txt
+	@grep "^scan_chains:" $(CHECK_DIR)/scan_chains.log | grep -v "reading\|wrote"
+	@echo "scan-chains: definition in $<"
+
+scan-chains-fails: $(CHECK_DIR)/fault_chain/gme.odb
+	@if env DATABASE=$< DEFINITION=$(CHECK_DIR)/fault_chain/gme_scan_chains.txt $(OPENROAD_CHECK) \
+	        scripts/scan_chains.tcl > $(CHECK_DIR)/fault_chain/scan_chains.log 2>&1; then \
+	    echo "scan-chains-fails: the definition passed a broken chain"; exit 1; \
+	else \
+	    grep "^scan_chains: FAIL" $(CHECK_DIR)/fault_chain/scan_chains.log | head -n 3; \
+	    echo "scan-chains-fails: the definition failed the broken chain, as it must"; \
+	fi
+
+# Cell models from Liberty, with the clock gate's own model
+$(CHECKS)/models/sg13g2_stdcell.v: $(STDCELL_LIBERTY)
+	@mkdir -p $(@D)
+	yosys -q -p "read_liberty -ignore_miss_func -ignore_miss_dir $<; write_verilog -noattr $@"
+
+# Kit cell models with a clock-to-output delay
+# Icarus gives the zero-delay kit models new data behind a clock buffer, so each register's output gets 0.1 ns.
+$(CHECKS)/models/sg13g2_stdcell_delayed.v: $(STDCELL_VERILOG)/sg13g2_stdcell.v
+	@mkdir -p $(@D)
+	awk '/^module /{sequential=0} /ihp_(dff|latch)/{sequential=1} \
+	    sequential && /^[ \t]*buf \(Q(_N)?,/{sub(/buf \(/, "buf #(0.1) (")} {print}' $< > $@
+
+# Scan shift simulation
+$(CHECKS)/%/scan_shift/Vscan_shift_tb: $(CHECKS)/%/gme.v $(CHECKS)/models/sg13g2_stdcell.v scripts/sim/sg13g2_slgcp_1.v \
+    scripts/sim/scan_shift_tb.sv
+	@echo "checks: building the scan shift simulation of $<, log in $(@D)/build.log"
+	@mkdir -p $(@D)
+	@verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-MULTIDRIVEN \
+	    -DFUNCTIONAL --top-module scan_shift_tb --build-jobs $(CHECK_THREADS) -Mdir $(@D) \
+	    $(CHECKS)/models/sg13g2_stdcell.v scripts/sim/sg13g2_slgcp_1.v $(SRAM_MODELS) $< scripts/sim/scan_shift_tb.sv \
+	    > $(@D)/build.log 2>&1 || { tail -n 20 $(@D)/build.log; exit 1; }
+
+# $(call run_scan_shift,SIMULATION,DEFINITION,LOG)
+define run_scan_shift
+	awk '/^chain/ {printf "%x\n", $$5}' $(2) > $(3:.log=.hex); \
+	$(1) +lengths=$(3:.log=.hex) +verilator+rand+reset+2 +verilator+seed+1 > $(3) 2>&1; \
+	grep "^scan_shift:" $(3) | grep -v "cycle [0-9]* of"; \
+	tail -n 5 $(3) | grep -q "^scan_shift: PASS"
+endef
+
+scan-shift: $(CHECK_DIR)/scan_shift/Vscan_shift_tb $(CHECK_DIR)/gme_scan_chains.txt
+	@$(call run_scan_shift,$<,$(CHECK_DIR)/gme_scan_chains.txt,$(CHECK_DIR)/scan_shift.log)
+
+scan-shift-fails: $(CHECK_DIR)/fault_chain/scan_shift/Vscan_shift_tb $(CHECK_DIR)/gme_scan_chains.txt
+	@if $(call run_scan_shift,$<,$(CHECK_DIR)/gme_scan_chains.txt,$(CHECK_DIR)/fault_chain/scan_shift.log); then \
+	    echo "scan-shift-fails: the simulation passed a broken chain"; exit 1; \
+	else \
+	    echo "scan-shift-fails: the simulation failed the broken chain, as it must"; \
+	fi
+
+# Four-state simulation after reset
+$(CHECKS)/%/reset_x.vvp: $(CHECKS)/%/gme.v $(CHECKS)/models/sg13g2_stdcell_delayed.v scripts/sim/reset_x_tb.sv
+	@iverilog -g2012 -DFUNCTIONAL -s reset_x_tb -o $@ $(STDCELL_VERILOG)/sg13g2_udp.v \
+	    $(CHECKS)/models/sg13g2_stdcell_delayed.v $(SRAM_MODELS) $< scripts/sim/reset_x_tb.sv \
+	    > $(@D)/reset_x_build.log 2>&1 || { grep -v "sorry: ifnone" $(@D)/reset_x_build.log | tail -n 20; exit 1; }
+
+# $(call run_reset_x,SIMULATION,LOG)
+define run_reset_x
+	timeout 120 vvp -n $(1) > $(2) 2>&1; \
+	grep "^reset_x:" $(2); \
+	tail -n 5 $(2) | grep -q "^reset_x: PASS"
+endef
+
+reset-x: $(CHECK_DIR)/reset_x.vvp
+	@$(call run_reset_x,$<,$(CHECK_DIR)/reset_x.log)
+
+reset-x-fails: $(CHECK_DIR)/fault_reset/reset_x.vvp
+	@if $(call run_reset_x,$<,$(CHECK_DIR)/fault_reset/reset_x.log); then \
+	    echo "reset-x-fails: the simulation passed a register without reset"; exit 1; \
+	else \
+	    echo "reset-x-fails: the simulation failed the register without reset, as it must"; \
+	fi
+
+# Clock insertion delay, every mode at the slow corner
+# $(call run_insertion_delay,DATABASE,FOLDER,MODES)
+define run_insertion_delay
+	status=0; \
+	for mode in $(3); do \
+	    env DATABASE=$(1) MODE=$$mode REPORT=$(2)/insertion_delay_$$mode.txt THREADS=$(CHECK_THREADS) \
+	        openroad -exit scripts/insertion_delay.tcl > $(2)/insertion_delay_$$mode.log 2>&1 || status=1; \
+	    grep "^insertion_delay:" $(2)/insertion_delay_$$mode.log | grep -v reading || status=1; \
+	done; \
+	test $$status = 0
+endef
+
+insertion-delay: $(CHECK_DIR)/gme.odb
+	@if $(call run_insertion_delay,$<,$(CHECK_DIR),$(CHECK_MODES)); then \
+	    echo "insertion-delay: PASS"; \
+	else \
+	    echo "insertion-delay: FAIL"; exit 1; \
+	fi
+
+insertion-delay-fails: $(CHECK_DIR)/fault_clock/gme.odb
+	@if $(call run_insertion_delay,$<,$(CHECK_DIR)/fault_clock,func); then \
+	    echo "insertion-delay-fails: the check passed a delayed tck tree"; exit 1; \
+	else \
+	    echo "insertion-delay-fails: the check failed the delayed tck tree, as it must"; \
+	fi
+
+# Hold-buffer area
+hold-buffers: $(CHECK_DIR)/gme.odb
+	@env DATABASE=$< openroad -threads 1 -exit scripts/hold_buffers.tcl > $(CHECK_DIR)/hold_buffers.log 2>&1; \
+	status=$$?; grep "^hold_buffers:" $(CHECK_DIR)/hold_buffers.log || tail -n 20 $(CHECK_DIR)/hold_buffers.log; \
+	exit $$status
+
+hold-buffers-fails: $(CHECK_DIR)/fault_hold/gme.odb
+	@if env DATABASE=$< openroad -threads 1 -exit scripts/hold_buffers.tcl > $(CHECK_DIR)/fault_hold/hold_buffers.log 2>&1; \
+	then \
+	    echo "hold-buffers-fails: the check passed 12% of hold cells"; exit 1; \
+	else \
+	    grep "^hold_buffers:" $(CHECK_DIR)/fault_hold/hold_buffers.log | tail -n 5; \
+	    echo "hold-buffers-fails: the check failed 12% of hold cells, as it must"; \
+	fi
+
+# Power of the workload and MBIST runs
+# The runs read the configuration's database, which flow and stage point at CHECK_DB where the configuration takes
+# them.
+power-runs: $(CHECK_DB)
+	@mkdir -p $(CHECK_DIR)
+	@python3 scripts/power_runs.py --config signoff/gme.toml --out $(CHECK_DIR) -j $(CHECK_THREADS) \
+	    -D flow=$(patsubst %/,%,$(dir $(CHECK_DB))) -D stage=$(CHECK_NAME)
+
+power-runs-fails:
+	@if python3 scripts/power_runs.py --config tests/cases/power_lighter_default/gme.toml \
+	        --reports tests/cases/power_lighter_default; then \
+	    echo "power-runs-fails: the check passed a lighter default run"; exit 1; \
+	else \
+	    echo "power-runs-fails: the check failed the lighter default run, as it must"; \
+	fi
+
+# All own checks
+# Each check runs even when an earlier one fails, and any failure fails the whole.
+OWN_CHECKS := scan-chains scan-shift reset-x insertion-delay hold-buffers power-runs check-floorplan
+
+own-checks:
+	@failed=""; \
+	for check in $(OWN_CHECKS); do \
+	    echo "own-checks: $$check on $(CHECK_DB)"; \
+	    $(MAKE) --no-print-directory $$check CHECK_DB=$(CHECK_DB) THREADS=$(CHECK_THREADS) || failed="$$failed $$check"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "own-checks: FAIL$$failed"; exit 1; fi; \
+	echo "own-checks: PASS"
+
+own-checks-fails:
+	@failed=""; \
+	for check in $(addsuffix -fails,scan-chains scan-shift reset-x insertion-delay hold-buffers power-runs); do \
+	    $(MAKE) --no-print-directory $$check CHECK_DB=$(CHECK_DB) || failed="$$failed $$check"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "own-checks-fails: FAIL$$failed"; exit 1; fi; \
+	echo "own-checks-fails: PASS, every check failed its bad input"
