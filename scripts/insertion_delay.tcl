@@ -25,10 +25,30 @@ foreach net [[ord::get_db_block] getNets] {
         break
     }
 }
+# The timer takes extracted parasitics only from SPEF, so they pass through a file.
 if {$routed} {
     define_process_corner -ext_model_index 0 X
     extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-    puts "insertion_delay: parasitics extracted from the routing"
+    set spef [file rootname $::env(REPORT)].spef
+    write_spef $spef
+    set counts {}
+    foreach step {before after} {
+        utl::teeStringBegin
+        report_parasitic_annotation
+        regexp {Found (\d+) unannotated drivers} [utl::teeStringEnd] -> count
+        lappend counts $count
+        if {$step eq "before"} {
+            read_spef $spef
+        }
+    }
+    lassign $counts before after
+    puts "insertion_delay: parasitics extracted from the routing into $spef, $after of $before drivers left unannotated"
+
+    # Stop where the extraction did not take, since bare wires would read short
+    if {$after * 100 > $before} {
+        puts "insertion_delay: FAIL the extracted parasitics cover too few nets"
+        exit 1
+    }
 } else {
     set ::env(MIN_ROUTING_LAYER) Metal2
     set ::env(MAX_ROUTING_LAYER) Metal5

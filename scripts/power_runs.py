@@ -25,7 +25,9 @@ def read_power(report_path):
         return None, f"{report_path} is missing"
     report = json.loads(report_path.read_text())
     check = report.get("checks", {}).get("power", {})
-    power = check.get("figures", {}).get("power_mw", report.get("figures", {}).get("power_mw"))
+    power = report.get("figures", {}).get("power_mw")
+    if power is None:
+        power = check.get("figures", {}).get("power_mw", {}).get("value")
     if not isinstance(power, (int, float)):
         return None, f"{report_path} has no power_mw (power check {check.get('status', 'not run')})"
     return float(power), check.get("status", "not run")

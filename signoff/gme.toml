@@ -8,13 +8,14 @@ patience = 2
 # flow is the folder of the flow's outputs, and stage picks the database that the layout checks read, so that a run
 # on an earlier stage or on a saved copy needs only -D.
 # power_run picks the bench run whose activity gives power, and power_from and power_to the figures that bound its
-# window (mbist_start_ns and mbist_end_ns for test=mbist).
+# window. The parallel BIST run of all 13 macros is the heavier one (88.6 mW against 46.1 mW for the sustained verify
+# workload on the routed database of commit 16c7ce8, scripts/power_runs.py), so it sets the power for the drop.
 [vars]
 flow = "build/flow"
 stage = "gme_final"
-power_run = "test=workload"
-power_from = "workload_start_ns"
-power_to = "workload_end_ns"
+power_run = "test=mbist"
+power_from = "mbist_start_ns"
+power_to = "mbist_end_ns"
 
 [files]
 synth = "$flow/gme_synth.v"
