@@ -43,8 +43,8 @@ proc move_to {inst x y} {
 buffer_ports -inputs -outputs -buffer_cell sg13g2_buf_4
 
 # Buffer the ports that buffer_ports leaves out
-# scan_en is held by case analysis in this mode. core_clk and hclk get a strong buffer at the port, because the
-# placer put their clock muxes up to 1 mm away.
+# scan_en is held by case analysis in this mode. core_clk and hclk get a strong buffer at the port, which drives
+# the repeaters to their clock muxes.
 proc is_buffer {inst} {
     set cell [lindex [get_lib_cells [[$inst getMaster] getName]] 0]
     return [expr {[$cell is_buffer] || [$cell is_inverter]}]
@@ -142,7 +142,7 @@ estimate_parasitics -placement
 
 # Build the trees
 # The kit's fanout limit of 8 binds the clock pins too, so leaf clusters hold 8 sinks at most. Two levels of
-# clusters and 300 um between trunk buffers keep the core tree at about 11 levels across the 2 mm die.
+# clusters and 300 um between trunk buffers keep the core tree at 9 buffers from the mux across the 2 mm die.
 clock_tree_synthesis -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter 100 \
     -sink_clustering_levels 2 -distance_between_buffers 300 -root_buf sg13g2_buf_16 -tree_buf sg13g2_buf_16 \
     -sink_clustering_buffer sg13g2_buf_4 -buf_list {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} -obstruction_aware \

@@ -60,10 +60,12 @@ proc path_to {point} {
 insert_buffer -buffer_cell sg13g2_buf_16 -net [get_nets test_clk] -location $port -buffer_name scan_clock_port
 
 # Run repeaters to both clock muxes
+# They stand 600 um apart on Metal3 to Metal5. At 250 um the scan clock reached 3.17 ns after routing, over the
+# 3.0 ns limit, because each stage costs more than the wire it saves.
 set core_point [centre_of [$core_mux getBBox]]
 set fabric_point [centre_of [$fabric_mux getBBox]]
-set core_repeaters [add_repeaters u_core_clock_mux.u_cell/A1 [path_to $core_point] 250.0 scan_clock_core]
-set fabric_repeaters [add_repeaters u_fabric_clock_mux.u_cell/A1 [path_to $fabric_point] 250.0 scan_clock_fabric]
+set core_repeaters [add_repeaters u_core_clock_mux.u_cell/A1 [path_to $core_point] 600.0 scan_clock_core]
+set fabric_repeaters [add_repeaters u_fabric_clock_mux.u_cell/A1 [path_to $fabric_point] 600.0 scan_clock_fabric]
 puts "scan clock: $core_repeaters repeaters to the core mux, $fabric_repeaters to the fabric mux"
 
 # Proc to give the mean and the largest latency of a list of registers

@@ -100,8 +100,9 @@ detailed_placement
 global_route -end_incremental
 
 # Repair setup, then hold with margin, on the global routes
+# Hold gets 0.1 ns here, since 0.05 ns left a scan input 57 ps short once the routes were extracted.
 repair_timing -setup -setup_margin 0.02
-repair_timing -hold -hold_margin 0.05
+repair_timing -hold -hold_margin 0.1
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental

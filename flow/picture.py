@@ -19,13 +19,18 @@ view.set_config("text-visible", "false")
 # Show outlines, blockages and the top straps, and the signal layers once routed
 shown = ("OUTLINE", "PLACEMENT_BLK", "TopMetal1")
 if "routed" in globals():
-    shown = ("OUTLINE", "Metal2", "Metal3", "Metal4", "Metal5", "TopMetal1")
+    shown = ("OUTLINE", "Metal2", "Metal3", "Metal4", "Metal5")
+# Fill the routed layers solid, which keeps the picture small
 layer = view.begin_layers()
 while not layer.at_end():
     properties = layer.current()
-    properties.visible = any(name in properties.source for name in shown)
+    name = properties.source.split("@")[0].strip().split(" ")[0]
+    properties.visible = name in shown
+    if "routed" in globals() and name != "OUTLINE":
+        properties.dither_pattern = 0
     view.set_layer_properties(layer, properties)
     layer.next()
 view.zoom_fit()
-view.save_image(png_path, 1400, 1000)
+width = 1000 if "routed" in globals() else 1400
+view.save_image(png_path, width, width * 5 // 7)
 print(f"picture: wrote {png_path}")
