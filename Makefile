@@ -7,12 +7,11 @@ LOGS := $(BUILD)/logs
 TOP := gme
 RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 CLOCK_PERIOD_PS ?= 8470
-CELL_GROWTH ?= 1.26
 PLACE_DENSITY ?= 0.60
 MODES := func mbist shift
 
 export BUILD_DIR := $(BUILD)
-export THREADS TOP RTL_FILES CLOCK_PERIOD_PS CELL_GROWTH PLACE_DENSITY
+export THREADS TOP RTL_FILES CLOCK_PERIOD_PS PLACE_DENSITY
 
 KIT := flow/kit.tcl
 KIT_LEF := $(PDK_ROOT)/ihp-sg13g2/libs.ref
@@ -54,7 +53,7 @@ synth-units:
 	$(call stage,synth-units,flow/synth_units.tcl $(RTL_FILES),$(BUILD)/reports/synth_units.txt,yosys -c flow/synth_units.tcl)
 
 floorplan: synth
-	$(call stage,floorplan,flow/floorplan.tcl $(KIT) $(BUILD)/gme_synth.v,$(BUILD)/gme_floorplan.odb,openroad -exit flow/floorplan.tcl,$(CELL_GROWTH))
+	$(call stage,floorplan,flow/floorplan.tcl $(KIT) $(BUILD)/gme_synth.v,$(BUILD)/gme_floorplan.odb,openroad -exit flow/floorplan.tcl)
 	@grep "^floorplan:" $(LOGS)/floorplan.log
 
 scan: floorplan
@@ -148,6 +147,15 @@ check-floorplan-fails: stitch
 	    echo "check-floorplan-fails: the check passed a rotated macro"; exit 1; \
 	else \
 	    grep -E "FAIL" $(BUILD)/check/rotated.txt; echo "check-floorplan-fails: the check failed the rotated macro, as it must"; \
+	fi
+	openroad -exit scripts/shift_macro.tcl > $(LOGS)/shift_macro.log 2>&1
+	@if env DATABASE=$(BUILD)/check/shifted.odb REPORT=$(BUILD)/check/shifted.txt openroad -exit scripts/check_floorplan.tcl \
+	        > $(LOGS)/check_floorplan_shifted.log 2>&1; then \
+	    echo "check-floorplan-fails: the check passed a macro outside the die"; exit 1; \
+	elif ! grep -E "FAIL containment" $(BUILD)/check/shifted.txt; then \
+	    echo "check-floorplan-fails: the check failed the shifted macro, but not on containment"; exit 1; \
+	else \
+	    echo "check-floorplan-fails: the check failed the macro outside the die, as it must"; \
 	fi
 
 ci-flow: synth floorplan scan pdn place stitch timing check-floorplan

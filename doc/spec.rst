@@ -499,15 +499,24 @@ three on the north edge and three on the south edge. TopMetal2 is left to the ch
 Main sizes and margins
 ----------------------
 
-**Outline.** The core area is ``(A_cells g + A_macros) / 0.56`` with the height ``sqrt(area / 1.4)`` rounded to
-the 3.78 um row. ``A_cells`` is the synthesized cell area after the floorplan stage removes the ABC buffers,
-507,852 um\ :sup:`2` in the trial run, and ``g`` = 1.26 covers scan replacement, repair buffers and ties, which
-is what the first placed run added. With 971,617 um\ :sup:`2` of macros this gives 2,008.80 x 1,432.62 um, and the
-placed design measured 56.3% utilization. The outline is fixed at RTL freeze from the placed cell area.
+**Outline.** The outline was fixed at RTL freeze from the placed cell area. The stitched placement on the trial
+outline held 717,844 um\ :sup:`2` of cells after scan replacement, repair buffers and ties, and the macros take
+971,617 um\ :sup:`2`. At 56% the core needs 3,016,893 um\ :sup:`2`, which at 1.4:1 gives 388 rows of 3.78 um and
+4,285 sites of 0.48 um, a core of 2,056.80 x 1,466.64 um. The placed design on this outline measured 55.9%
+utilization (715,612 um\ :sup:`2` of cells).
+
+**Die margin.** The Metal2 edge pins reach 0.72 um into the die, Metal2 needs 0.21 um of spacing, and the via
+stacks of the outermost rail reach 0.63 um beyond it, so the core must stand at least 1.56 um in from the die. The
+rows start on a multiple of the row height, so the margin is one row (3.78 um) on the north and south edges, and
+1.92 um, the next multiple of the site, on the east and west edges. The die is 2,060.64 x 1,474.20 um
+(3.038 mm\ :sup:`2`). The north and south pins are also kept 1 um clear of every TopMetal1 strap column, because
+the strap's via stacks to each rail block Metal2 to Metal5 over its 10 um width. The macros are placed on the
+offset that ``place_macro`` chooses for their Metal2 pins, rounded away from the core edges, so a bank row stands
+0.06 um from the east core edge and its channels are 30.24 um.
 
 **Memory stack.** Two 256 x 48 and two 256 x 32 macros of 118.78 um, two 100 um pin channels and one 30 um back
-channel make a stack of 705 um. Between the collar bands of the two bank rows, 1,432.62 - 2 x 191.34 - 2 x 40 =
-970 um are free, which leaves 132 um above and below the stack. A pin channel of 100 um holds 238 tracks on
+channel make a stack of 705 um. Between the collar bands of the two bank rows, 1,466.64 - 2 x 191.34 - 2 x 40 =
+1,004 um are free, which leaves about 149 um above and below the stack. A pin channel of 100 um holds 238 tracks on
 Metal3 and 214 on Metal5 for the 338 switching wires of a histogram pair, and 59,600 um\ :sup:`2` for the
 collars. A 30 um channel would hold about 135 tracks.
 

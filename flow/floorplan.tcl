@@ -23,20 +23,28 @@ foreach inst [$block getInsts] {
     }
 }
 
-# Size the core for 56% at 1.4:1
-# Scan replacement and placement repair add about 26% to the synthesized cell area (14% and 12% on the first run).
-set utilization 0.56
-set aspect 1.4
-set cell_growth $::env(CELL_GROWTH)
-set row_height 3.78
-set site_width 0.48
-set core_area [expr {($cell_area * $cell_growth + $macro_area) / $utilization}]
-set core_height [expr {round(sqrt($core_area / $aspect) / $row_height) * $row_height}]
-set core_width [expr {round($core_area / $core_height / $site_width) * $site_width}]
-puts [format "floorplan: cells %.0f um2, macros %.0f um2, growth %.2f, core %.2f x %.2f um" \
-    $cell_area $macro_area $cell_growth $core_width $core_height]
-initialize_floorplan -die_area [list 0 0 $core_width $core_height] \
-    -core_area [list 0 0 $core_width $core_height] -site CoreSite
+# Set the outline fixed at RTL freeze
+# The stitched placement on the trial outline held 717,844 um2 of cells after scan replacement, repair and ties,
+# with 971,617 um2 of macros. 56% of the core then needs 3,016,893 um2, which at 1.4:1 gives 388 rows of 3.78 um
+# (1,466.64 um) and 4,285 sites of 0.48 um (2,056.80 um).
+set core_width 2056.80
+set core_height 1466.64
+
+# Set the core in from the die
+# The Metal2 edge pins reach 0.72 um into the die, Metal2 needs 0.21 um of space, and the via stacks of the
+# outermost rail reach 0.63 um beyond it, so the core needs 1.56 um on every side. initialize_floorplan starts the
+# rows on a multiple of the 3.78 um row height, so the margin is one row on the north and south edges, and on the
+# east and west edges 1.92 um, the next multiple of the 0.48 um site. The die is 2,060.64 x 1,474.20 um.
+set core_x 1.92
+set core_y 3.78
+set die_width [expr {$core_width + 2 * $core_x}]
+set die_height [expr {$core_height + 2 * $core_y}]
+set core_east [expr {$core_x + $core_width}]
+set core_north [expr {$core_y + $core_height}]
+puts [format "floorplan: cells %.0f um2 before scan, macros %.0f um2, core %.2f x %.2f um, die %.2f x %.2f um" \
+    $cell_area $macro_area $core_width $core_height $die_width $die_height]
+initialize_floorplan -die_area [list 0 0 $die_width $die_height] \
+    -core_area [list $core_x $core_y $core_east $core_north] -site CoreSite
 
 # Make tracks on the cell grid
 foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
@@ -58,19 +66,47 @@ proc macro_of {wrapper} {
     return [lindex $found 0]
 }
 
+# Proc to place a macro on place_macro's pin grid without crossing its planned edges
+# place_macro moves a macro by up to a track pitch so that most of its Metal2 pins lie on tracks, which can push it
+# past the edge that it is planned flush with. A macro moved across a planned edge goes back by whole track
+# pitches, so the same pins stay on tracks. Each side is low (stay at or above the plan), high (at or below) or
+# free. The placed box is returned in um.
+proc place_on_grid {wrapper x y orientation x_side y_side} {
+    global dbu
+    set name [macro_of $wrapper]
+    place_macro -macro_name $name -location [list $x $y] -orientation $orientation
+    set inst [[ord::get_db_block] findInst $name]
+    set placed {}
+    foreach planned [list [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]] \
+        actual [list [[$inst getBBox] xMin] [[$inst getBBox] yMin]] side [list $x_side $y_side] \
+        pitch [list [expr {round(0.48 * $dbu)}] [expr {round(0.42 * $dbu)}]] {
+        if {$side eq "low" && $actual < $planned} {
+            set actual [expr {$actual + (($planned - $actual + $pitch - 1) / $pitch) * $pitch}]
+        } elseif {$side eq "high" && $actual > $planned} {
+            set actual [expr {$actual - (($actual - $planned + $pitch - 1) / $pitch) * $pitch}]
+        }
+        lappend placed $actual
+    }
+    $inst setPlacementStatus PLACED
+    $inst setLocation {*}$placed
+    set box [$inst getBBox]
+    return [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {expr {$value / double($dbu)}}]
+}
+
 # Place the field banks
-# Each row of four banks stands flush with the east edge and the north or south edge, 30 um apart, pin edges
-# towards the centre of the die.
+# Each row of four banks stands flush with the east edge and the north or south edge, at least 30 um apart, pin
+# edges towards the centre of the die. Bank k of field 1 takes the x of bank k of field 0.
 set bank_width 416.64
 set bank_height 191.34
 set bank_channel 30.0
-for {set bank 0} {$bank < 4} {incr bank} {
-    set x [expr {$core_width - (4 - $bank) * $bank_width - (3 - $bank) * $bank_channel}]
-    place_macro -macro_name [macro_of u_memories.u_field0_bank$bank] -location [list $x [expr {$core_height - $bank_height}]] \
-        -orientation R0
-    place_macro -macro_name [macro_of u_memories.u_field1_bank$bank] -location [list $x 0] -orientation MX
+set x [expr {$core_east - $bank_width}]
+for {set bank 3} {$bank >= 0} {incr bank -1} {
+    set box [place_on_grid u_memories.u_field0_bank$bank $x [expr {$core_north - $bank_height}] R0 high high]
+    set x [lindex $box 0]
+    place_on_grid u_memories.u_field1_bank$bank $x $core_y MX high low
+    set x [expr {$x - $bank_channel - $bank_width}]
 }
-set bank_row_west [expr {$core_width - 4 * $bank_width - 3 * $bank_channel}]
+set bank_row_west [lindex $box 0]
 
 # Place the histogram and candidate stack
 # The two macros of each memory pair face pin edge to pin edge across a 100 um channel that holds their pin-edge
@@ -79,25 +115,22 @@ set stack_height 118.78
 set pin_channel 100.0
 set back_channel 30.0
 set plan_width 1940.0
-set stack_x [expr {round(150.0 * $core_width / $plan_width / $site_width) * $site_width}]
+set site_width 0.48
+set row_height 3.78
+set stack_x [expr {$core_x + round(150.0 * $core_width / $plan_width / $site_width) * $site_width}]
 set stack_total [expr {4 * $stack_height + 2 * $pin_channel + $back_channel}]
-set y [expr {round(($core_height - $stack_total) / 2.0 / $row_height) * $row_height}]
-place_macro -macro_name [macro_of u_memories.u_candidate1] -location [list $stack_x $y] -orientation MX
-set y [expr {$y + $stack_height + $pin_channel}]
-place_macro -macro_name [macro_of u_memories.u_candidate0] -location [list $stack_x $y] -orientation R0
-set y [expr {$y + $stack_height}]
-set y [expr {$y + $back_channel}]
-place_macro -macro_name [macro_of u_memories.u_histogram1] -location [list $stack_x $y] -orientation MX
-set y [expr {$y + $stack_height + $pin_channel}]
-place_macro -macro_name [macro_of u_memories.u_histogram0] -location [list $stack_x $y] -orientation R0
+set y [expr {$core_y + round(($core_height - $stack_total) / 2.0 / $row_height) * $row_height}]
+set box [place_on_grid u_memories.u_candidate1 $stack_x $y MX low low]
+set box [place_on_grid u_memories.u_candidate0 $stack_x [expr {[lindex $box 3] + $pin_channel}] R0 low low]
+set box [place_on_grid u_memories.u_histogram1 $stack_x [expr {[lindex $box 3] + $back_channel}] MX low low]
+place_on_grid u_memories.u_histogram0 $stack_x [expr {[lindex $box 3] + $pin_channel}] R0 low low
 
 # Place the hypothesis memory under the field 0 collar band
 # Its back faces the band across 30 um, and its pins face the verify corridor.
 set collar_band 40.0
 set hypothesis_width 784.48
-place_macro -macro_name [macro_of u_memories.u_hypothesis] \
-    -location [list [expr {$core_width - $hypothesis_width}] \
-        [expr {$core_height - $bank_height - $collar_band - 30.0 - $stack_height}]] -orientation R0
+place_on_grid u_memories.u_hypothesis [expr {$core_east - $hypothesis_width}] \
+    [expr {$core_north - $bank_height - $collar_band - 30.0 - $stack_height}] R0 high high
 
 # Fix macros and cut rows under them
 foreach inst [$block getInsts] {
@@ -186,7 +219,19 @@ set_io_pin_constraint -pin_names $west_pins -region left:*
 set_io_pin_constraint -pin_names $north_pins -region top:0-$edge_end
 set_io_pin_constraint -pin_names $south_pins -region bottom:0-$edge_end
 puts "floorplan: [llength $west_pins] west, [llength $north_pins] north, [llength $south_pins] south pins"
-place_pins -hor_layers Metal3 -ver_layers Metal2 -min_distance 0.96
+
+# Keep the north and south pins out of the TopMetal1 strap columns
+# Each strap has via stacks down to every Metal1 rail, which block Metal2 to Metal5 over its width, so a pin under
+# one could not leave the edge. The columns alternate between VSS and VDD at half the strap pitch, and 1 um more on
+# each side leaves room for the pin's wire.
+set exclusions {}
+for {set centre [expr {$core_x + $topmetal_offset}]} {$centre < $edge_end + $topmetal_width} \
+    {set centre [expr {$centre + $topmetal_pitch / 2.0}]} {
+    set interval [format "%.2f-%.2f" [expr {$centre - $topmetal_width / 2.0 - 1.0}] [expr {$centre + $topmetal_width / 2.0 + 1.0}]]
+    lappend exclusions -exclude top:$interval -exclude bottom:$interval
+}
+puts "floorplan: [expr {[llength $exclusions] / 4}] strap columns kept clear on the north and south edges"
+place_pins -hor_layers Metal3 -ver_layers Metal2 -min_distance 0.96 {*}$exclusions
 
 write_db $build/gme_floorplan.odb
 puts "floorplan: wrote $build/gme_floorplan.odb"

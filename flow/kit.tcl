@@ -14,6 +14,13 @@ set macro_masters {
 
 set_thread_count $::env(THREADS)
 
+# Set the TopMetal1 strap pattern of the core grid
+# Straps of each net stand at this pitch from the offset, the other net's halfway between, centres measured from the
+# core's west edge. The floorplan keeps the edge pins out of their columns.
+set topmetal_width 10.0
+set topmetal_pitch 75.6
+set topmetal_offset 18.9
+
 # Read the physical views once, for the stage that starts from the netlist
 proc read_kit_lefs {} {
     global stdcell_dir sram_dir macro_masters

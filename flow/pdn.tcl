@@ -19,12 +19,10 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # Metal1 rails join the vertical TopMetal1 straps directly, and horizontal Metal5 straps share current between them.
 # The Metal5 straps lie midway between two rails, because a strap over a rail blocks that rail's via stacks and
 # pdngen then fails to repair the channel (PDN-0179).
-set topmetal_width 10.0
-set topmetal_pitch 75.6
 define_pdn_grid -name core -voltage_domains CORE
 add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins
 add_pdn_stripe -grid core -layer Metal5 -width 2.2 -pitch 45.36 -offset 13.23
-add_pdn_stripe -grid core -layer TopMetal1 -width $topmetal_width -pitch $topmetal_pitch -offset 18.9 -extend_to_boundary
+add_pdn_stripe -grid core -layer TopMetal1 -width $topmetal_width -pitch $topmetal_pitch -offset $topmetal_offset -extend_to_boundary
 add_pdn_connect -grid core -layers {Metal1 TopMetal1}
 add_pdn_connect -grid core -layers {Metal5 TopMetal1}
 

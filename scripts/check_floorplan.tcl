@@ -63,6 +63,22 @@ foreach inst $macros {
         "[$inst getName] $orient $status"
 }
 
+# Macros inside the core and the die
+set die [$block getDieArea]
+foreach inst $macros {
+    set box [$inst getBBox]
+    set inside 1
+    foreach area [list $core $die] {
+        if {[$box xMin] < [$area xMin] || [$box yMin] < [$area yMin] || [$box xMax] > [$area xMax] ||
+            [$box yMax] > [$area yMax]} {
+            set inside 0
+        }
+    }
+    verdict $inside containment [format "%s (%.2f, %.2f) (%.2f, %.2f) in core (%.2f, %.2f) (%.2f, %.2f)" \
+        [$inst getName] [microns [$box xMin]] [microns [$box yMin]] [microns [$box xMax]] [microns [$box yMax]] \
+        [microns [$core xMin]] [microns [$core yMin]] [microns [$core xMax]] [microns [$core yMax]]]
+}
+
 # Pin edge of each macro
 # Every signal pin of these macros sits on one edge of the LEF, so the edge that holds the pins' placed centre is
 # the pin edge.
@@ -149,7 +165,6 @@ foreach first $macros {
 verdict [expr {$channels > 0}] channels "$channels channels between macros"
 
 # Pins by side
-set die [$block getDieArea]
 set sides {
     west {vec_* seed_* core_clk core_rst_n}
     north {h*}
