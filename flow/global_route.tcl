@@ -80,10 +80,10 @@ estimate_parasitics -placement
 
 # Reserve capacity by layer
 # Metal2 gives up the most, because the macros' pins and the cells' pin access crowd it. Metal3 and Metal5 keep
-# a little more than at placement, since the bank buses meet the hypothesis memory's corner along the field 0
-# collar band, where two cells overflowed Metal5 by one track at 0.15.
+# more, since the bank buses meet the hypothesis memory's corner along the field 0 collar band, where two cells
+# overflowed Metal5 by one track at 0.15 and ten overflowed Metal3 by one track at 0.45.
 set_global_routing_layer_adjustment Metal2 0.65
-set_global_routing_layer_adjustment Metal3 0.45
+set_global_routing_layer_adjustment Metal3 0.35
 set_global_routing_layer_adjustment Metal4 0.15
 set_global_routing_layer_adjustment Metal5 0.1
 
