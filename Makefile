@@ -43,7 +43,7 @@ define stage
 	fi
 endef
 
-.PHONY: ci bench early model-test synth synth-units floorplan scan pdn place stitch congestion picture timing $(addprefix timing-,$(MODES)) check-floorplan check-floorplan-fails ci-flow clean cts global-route route final final-picture timing-cts timing-route timing-final views signoff
+.PHONY: ci bench early model-test synth synth-units floorplan scan pdn place stitch congestion picture timing $(addprefix timing-,$(MODES)) check-floorplan check-floorplan-fails ci-flow clean cts global-route route eco final final-picture timing-cts timing-route timing-eco timing-final views signoff
 
 synth:
 	$(call stage,synth,flow/synth.tcl $(RTL_FILES),$(BUILD)/gme_synth.v,yosys -c flow/synth.tcl,$(CLOCK_PERIOD_PS))
@@ -90,15 +90,20 @@ route: global-route
 	$(call stage,route,flow/route.tcl $(KIT) $(BUILD)/gme_grt.odb,$(BUILD)/gme_route.odb,openroad -exit flow/route.tcl)
 	@grep -E "DRT-0199|Number of violations|ANT-|^route:" $(LOGS)/route.log | tail -n 6
 
+# Repair the last timing and electrical misses on the routed database
+eco: route
+	$(call stage,eco,flow/eco.tcl $(KIT) $(SDC) $(BUILD)/gme_route.odb,$(BUILD)/gme_eco.odb,openroad -exit flow/eco.tcl)
+	@grep -E "^eco:|^worst slack|Number of violations" $(LOGS)/eco.log | tail -n 6
+
 # Time a routed or clocked stage in every mode: make timing-route, timing-cts
-timing-cts timing-route timing-final: timing-%: %
+timing-cts timing-route timing-eco timing-final: timing-%: %
 	@for mode in $(MODES); do \
 	    env MODE=$$mode STAGE=$* openroad -exit flow/timing.tcl > $(LOGS)/timing-$$mode-$*.log 2>&1 || { tail -n 20 $(LOGS)/timing-$$mode-$*.log; exit 1; }; \
 	    grep "^timing:" $(LOGS)/timing-$$mode-$*.log; \
 	done
 
-final: route
-	$(call stage,final,flow/final.tcl flow/stream.py $(BUILD)/gme_route.odb,$(BUILD)/gme_final.gds,sh -c "openroad -exit flow/final.tcl && klayout -zz -r flow/stream.py -rd def_path=$(BUILD)/gme_final.def -rd gds_path=$(BUILD)/gme_final.gds -rd lyt=$(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.lyt -rd layer_map=$(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.map -rd lefs=$(LEFS) -rd gds_files=$(GDS_FILES)")
+final: eco
+	$(call stage,final,flow/final.tcl flow/stream.py $(BUILD)/gme_eco.odb,$(BUILD)/gme_final.gds,sh -c "openroad -exit flow/final.tcl && klayout -zz -r flow/stream.py -rd def_path=$(BUILD)/gme_final.def -rd gds_path=$(BUILD)/gme_final.gds -rd lyt=$(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.lyt -rd layer_map=$(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.map -rd lefs=$(LEFS) -rd gds_files=$(GDS_FILES)")
 	@grep -E "^(final|stream):" $(LOGS)/final.log
 
 final-picture: final

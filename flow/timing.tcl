@@ -17,7 +17,7 @@ set_routing_layers -signal Metal2-Metal5 -clock Metal3-Metal5
 set_wire_rc -clock -layers {Metal3 Metal4}
 
 # Take parasitics from placement, or extract them from the routed wires with the kit's rules
-if {$stage in {route final}} {
+if {$stage in {route eco final}} {
     extract_parasitics -ext_model_file $platform_dir/IHP_rcx_patterns.rules
     write_spef $build/gme_${stage}_$mode.spef
     read_spef -corner slow $build/gme_${stage}_$mode.spef

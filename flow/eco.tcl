@@ -1,0 +1,108 @@
+# Timing and electrical ECO on the routed database
+
+source flow/kit.tcl
+read_db $build/gme_route.odb
+set block [ord::get_db_block]
+set ::clock_tree_built 1
+read_constraints constraints/gme_func.sdc
+set ::env(MIN_ROUTING_LAYER) Metal2
+set ::env(MAX_ROUTING_LAYER) Metal5
+source $platform_dir/setRC.tcl
+set_routing_layers -signal Metal2-Metal5 -clock Metal3-Metal5
+set_wire_rc -clock -layers {Metal3 Metal4}
+
+# Extract the routed wires with the kit's rules
+extract_parasitics -ext_model_file $platform_dir/IHP_rcx_patterns.rules
+write_spef $build/gme_eco_start.spef
+read_spef -corner slow $build/gme_eco_start.spef
+read_spef -corner fast $build/gme_eco_start.spef
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
+
+remove_fillers
+
+# Repair slew and capacitance on every net
+# The test-mode net is constant under case analysis, and the resizer leaves constant nets alone, so its 10 ns
+# slew across the die was never repaired. Its case analysis is lifted for this repair and set again after it.
+set scan_mode_driver [get_pins -of_objects [get_nets scan_mode] -filter "direction == output"]
+unset_case_analysis $scan_mode_driver
+repair_design
+set_case_analysis 0 $scan_mode_driver
+
+# Repair setup and then hold at both corners
+repair_timing -setup -setup_margin 0.05
+repair_timing -hold -hold_margin 0.05
+detailed_placement
+check_placement -verbose
+
+# Drop every signal wire and route the whole design again
+# An incremental reroute read back some kept wires as non-orthogonal (DRT-1010) and stopped, so the ECO routes
+# every signal net again from a fresh global route with the stage's own layer adjustments.
+set dropped 0
+foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND} || [$net isSpecial]} {
+        continue
+    }
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+        incr dropped
+    }
+}
+puts "eco: dropped the wires of $dropped nets"
+set_global_routing_layer_adjustment Metal2 0.65
+set_global_routing_layer_adjustment Metal3 0.35
+set_global_routing_layer_adjustment Metal4 0.15
+set_global_routing_layer_adjustment Metal5 0.1
+global_route -congestion_iterations 50 -verbose -congestion_report_file $build/reports/eco_congestion.rpt
+
+# Repair again on the new global routes
+estimate_parasitics -global_routing
+unset_case_analysis $scan_mode_driver
+repair_design
+set_case_analysis 0 $scan_mode_driver
+repair_timing -setup -setup_margin 0.05
+repair_timing -hold -hold_margin 0.05
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental
+check_placement -verbose
+repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 10
+global_connect
+
+# Route the details, fill and repair antennas in rounds
+set fillers {}
+foreach library [[ord::get_db] getLibs] {
+    foreach master [$library getMasters] {
+        if {[string match sg13g2_fill_* [$master getName]]} {
+            lappend fillers [$master getName]
+        }
+    }
+}
+detailed_route -output_drc $build/reports/eco_drc.rpt -droute_end_iter 64 -verbose 1
+filler_placement $fillers
+global_connect
+set rounds 0
+while {[check_antennas] && $rounds < 4} {
+    remove_fillers
+    repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 10
+    filler_placement $fillers
+    global_connect
+    detailed_route -output_drc $build/reports/eco_drc.rpt -droute_end_iter 64 -verbose 1
+    incr rounds
+}
+check_antennas -report_file $build/reports/eco_antennas.rpt
+check_power_grid -net VDD
+check_power_grid -net VSS
+
+# Report the result on fresh parasitics
+extract_parasitics -ext_model_file $platform_dir/IHP_rcx_patterns.rules
+write_spef $build/gme_eco_end.spef
+read_spef -corner slow $build/gme_eco_end.spef
+read_spef -corner fast $build/gme_eco_end.spef
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
+report_check_types -max_slew -max_capacitance -violators
+
+write_db $build/gme_eco.odb
+puts "eco: wrote $build/gme_eco.odb"

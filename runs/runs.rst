@@ -1,0 +1,83 @@
+Runs
+====
+
+Every run of the flow that decided something, in order. Setup and hold are the worst slack at the slow corner in
+``func`` (``mbist`` reads the same) unless a row says otherwise, with placement parasitics up to the clock tree and
+extracted ones after routing. DRC counts are the router's own markers; sign-off's deck results are in the records.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 12 11 11 13 9 9 12 25
+
+   * - run
+     - stage reached
+     - setup WNS (ns)
+     - setup TNS (ns)
+     - hold WNS (ns)
+     - overflow
+     - DRC
+     - cell area (um2)
+     - record
+   * - first synthesis, H = 4
+     - synthesis
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 46,835 cells
+     - synthesis_size.rst
+   * - trial, first repair
+     - placement
+     - -0.706
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - placement_repair.rst
+   * - trial, repair again
+     - scan stitching
+     - -0.137
+     - -0.71
+     - before the tree
+     - 0
+     - n/a
+     - 648,120
+     - placement_repair.rst, memory_stack_channels.rst
+   * - run A, wrappers kept apart
+     - routing
+     - -0.511
+     - -1.11
+     - -0.016 (fast)
+     - 0
+     - 0
+     - 759,000
+     - clock_tree_and_routing.rst
+   * - run B, trial outline
+     - routing
+     - -1.125
+     - -1.90
+     - -0.011 (fast)
+     - 0
+     - 0
+     - 759,260
+     - clock_tree_and_routing.rst, signoff_trial_outline.rst
+   * - frozen outline
+     - routing
+     - -0.759
+     - -24.28
+     - -0.033 (fast)
+     - 0
+     - 0
+     - 759,027
+     - outline_freeze.rst
+   * - frozen outline, ECO
+     - ECO_STAGE
+     - ECO_WNS
+     - ECO_TNS
+     - ECO_HOLD
+     - 0
+     - ECO_DRC
+     - ECO_AREA
+     - eco.rst
