@@ -172,7 +172,7 @@ model-test:
 	python3 model/test_model.py
 
 bench:
-	signoff run signoff/gme.toml --only lock,design,bench,mutants -j $(THREADS) --out build/signoff/bench
+	signoff run signoff/gme.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out build/signoff/bench
 
 early: stitch
 	signoff run signoff/gme.toml --early $(BUILD)/gme_stitch.odb -j $(THREADS) --out build/signoff/early

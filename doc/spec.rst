@@ -496,6 +496,13 @@ and scan ports, each group on the edge west of the bank rows. Signals use Metal1
 rails, Metal5 straps across the macros' Metal4 supply pins and TopMetal1 straps, with six TopMetal1 taps per rail,
 three on the north edge and three on the south edge. TopMetal2 is left to the chip.
 
+RTL freeze
+----------
+
+The RTL is frozen at commit 00f7a25, the last commit that changed ``rtl/``, with ``HYPOTHESES_PER_PASS`` = 3, and
+the outline below was fixed from the placed cell area of that RTL. From here on an RTL change needs a reason from
+a report, a review or a failing test, and changes the figures of the runs that follow it.
+
 Main sizes and margins
 ----------------------
 

@@ -1,0 +1,65 @@
+# Roanoke-GME
+
+Roanoke-GME is the global motion estimator of a broadcast standards converter. It takes the 2,040 block vectors
+of each video field from the local search, finds the dominant pan in a 1,024-bin histogram, scores 128 candidate
+pan, zoom and rotation models against every vector, refines the best one by least squares and sends the model and
+one seed vector per block back to the local search. It is a hard block in IHP SG13G2, timed at 118 MHz on its core
+clock, with 13 single-port SRAM macros, an AHB-Lite slave for thresholds and model readback, full scan in 16
+chains, memory BIST on every macro and an IEEE 1149.1 TAP.
+
+![Placed layout](runs/layout.png)
+
+The picture shows LAYOUT_RUN: the field 0 banks along the north edge, the field 1 banks along the south edge,
+the histogram and candidate stack west of the centre and the hypothesis memory under the field 0 banks.
+
+**Status: not signed off.** TARGETS_STATUS
+
+## Targets
+
+| target | specification | measured | run |
+|---|---|---|---|
+| core clock | 118 MHz (8.47 ns), setup and hold met in every mode at slow and fast corners | FINAL_SLACK | FINAL_RUN |
+| cells | about 31,000 planned, at most 62,000 | 45,005 after synthesis at H = 3 (42,973 before the wrappers were kept apart) | `make synth`, runs/synthesis_size.rst |
+| model latency | at most 32,000 core cycles after a field's last vector | 29,204 | bench `workload` |
+| utilization | 56% at RTL freeze | 55.9% after scan stitching, 57.4% routed | frozen outline, runs/outline_freeze.rst |
+| aspect | 1.4:1 | 1.402 (core 2,056.80 x 1,466.64 um, die 2,060.64 x 1,474.20 um, 3.038 mm2) | frozen outline |
+| port budgets | west 3.4 ns, north 5.5 ns, south 45% | held by the SDC of every mode; sign-off `sdc` and `constrained` pass | trial outline sign-off |
+| layers | signals on Metal1 to Metal5, grid on Metal5 and TopMetal1, TopMetal2 free | sign-off `routing` passes on Metal2 to Metal5; floorplan check passes | frozen outline |
+| clock insertion delay | at most 3.0 ns | 2.73 ns largest (sign-off `clock_latency_ns`); `test_clk` in shift: 3.071 ns in the clock tree log of the frozen outline, open | trial outline sign-off, runs/clock_tree_and_routing.rst |
+| hold buffers | at most 10% of cell area | 1.67% (1.49% on macro inputs) | run B, `make hold-buffers` |
+| static IR drop | at most 1.6% at the heavier run's power | 0.37% (4.4 mV) at 88.6 mW, the parallel BIST run | trial outline sign-off |
+| scan | 16 chains within one flop, lockup latch at each clock change | 1 x 344 and 15 x 343, one lockup latch; shift simulation passes | run B, `make scan-chains scan-shift` |
+| MBIST | passes on the final netlist | sign-off `gatesim` passes all 12 runs on both netlists | trial outline sign-off |
+| bench | self-checking, mutants and coverage | 12 runs pass; 26 of 30 and 18 of 20 mutants; 99.4% lines, 99.4% branches | `make bench`, sign-off |
+
+## Using the repository
+
+The project needs these tools on the PATH: `signoff` (the sign-off command, which judges every result), Yosys
+with `read_slang`, OpenROAD, Verilator, Icarus Verilog, KLayout and Python 3 with NumPy, and the IHP SG13G2 kit in
+`$PDK_ROOT`. The flow writes everything under `build/`.
+
+| command | what it does |
+|---|---|
+| `make ci` | the test command: reference model self-test, the bench and mutants through `signoff`, the flow through scan stitching, the floorplan check and its failure test, and `signoff --early` on the placed design |
+| `make ci-flow` | synthesis, floorplan, scan replacement, power grid, placement, scan stitching and timing by mode |
+| `make signoff` | rebuilds from a clean checkout to GDS, runs `signoff run signoff/gme.toml` and the project's own checks |
+| `make views` | the hand-off views: GDS, LEF, Liberty, netlist, SPEF and SDC |
+| `python3 model/make_cases.py` | regenerates the test cases in `tests/cases` from the reference model |
+
+A stage is redone when the content of its inputs changes, so a new checkout reuses a build folder whose inputs
+are unchanged.
+
+## Contents
+
+| folder | contents |
+|---|---|
+| `rtl/` | the SystemVerilog RTL, one module per file, top `gme` |
+| `tb/` | the self-checking top-level testbench, written from the specification |
+| `model/` | the bit-exact reference model and the generator of the test cases |
+| `tests/cases/` | generated stimulus and expected seed-port output |
+| `constraints/` | SDC of the `func`, `shift` and `mbist` modes |
+| `flow/` | Yosys and OpenROAD scripts, one per stage |
+| `scripts/` | the project's own checks: floorplan, scan shift, four-state simulation, clock insertion, hold buffers, power |
+| `signoff/` | the sign-off configuration, the locked limits and the pending list |
+| `doc/` | specification, interface, integration notes, verification plan and design review |
+| `runs/` | the table of runs, a record of each run that decided something, and the layout picture |
