@@ -95,6 +95,12 @@ check_antennas -report_file $build/reports/eco_antennas.rpt
 check_power_grid -net VDD
 check_power_grid -net VSS
 
+# Write the database ahead of extraction
+# Extraction drops the router's patches, which hold the minimum-area fixes of short wires, so the database is
+# written first.
+write_db $build/gme_eco.odb
+puts "eco: wrote $build/gme_eco.odb"
+
 # Report the result on fresh parasitics
 extract_parasitics -ext_model_file $platform_dir/IHP_rcx_patterns.rules
 write_spef $build/gme_eco_end.spef
@@ -104,5 +110,3 @@ report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 report_check_types -max_slew -max_capacitance -violators
 
-write_db $build/gme_eco.odb
-puts "eco: wrote $build/gme_eco.odb"

@@ -73,11 +73,11 @@ extracted ones after routing. DRC counts are the router's own markers; sign-off'
      - 759,027
      - outline_freeze.rst
    * - frozen outline, ECO
-     - ECO_STAGE
-     - ECO_WNS
-     - ECO_TNS
-     - ECO_HOLD
+     - ECO and GDS
+     - -0.407 (sign-off -1.019)
+     - -0.66 (sign-off -4.28)
+     - +0.004 (sign-off -0.022)
      - 0
-     - ECO_DRC
-     - ECO_AREA
+     - 0 router; 9,912 minimum-area at sign-off
+     - 761,355
      - eco.rst

@@ -9,27 +9,34 @@ chains, memory BIST on every macro and an IEEE 1149.1 TAP.
 
 ![Placed layout](runs/layout.png)
 
-The picture shows LAYOUT_RUN: the field 0 banks along the north edge, the field 1 banks along the south edge,
+The picture shows the routed design after the ECO on the frozen outline (runs/eco.rst): the field 0 banks along the north edge, the field 1 banks along the south edge,
 the histogram and candidate stack west of the centre and the hypothesis memory under the field 0 banks.
 
-**Status: not signed off.** TARGETS_STATUS
+**Status: not signed off.** The RTL is frozen at commit 00f7a25 and the outline at a die of 2,060.64 x 1,474.20 um
+(3.038 mm2). The last whole `signoff run` (on the routed ECO database of commit 9a9a50b's flow, runs/eco.rst) ended
+`SIGNOFF FAIL`: setup misses by 1.019 ns at the slow corner with maximum RC, hold by 0.022 ns on one scan path,
+23 pins are over slew and 25 over capacitance, one clock pin is 0.5 ps over the clock slew limit, the router's
+minimum-area patches were lost in the ECO (fixed in the script, not yet rerun), and the grid's TopVia1 arrays broke
+DRC on the trial outline. Function, equivalence, crossings, gate simulation of every bench run, coverage, mutants, placement, macros,
+grid, antennas, power, static drop and LVS pass. Every miss stands in `signoff/pending` with its figure. The scan
+clock's insertion delay in shift, 3.368 ns against 3.0 ns, is the one own check that fails.
 
 ## Targets
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock | 118 MHz (8.47 ns), setup and hold met in every mode at slow and fast corners | FINAL_SLACK | FINAL_RUN |
+| core clock | 118 MHz (8.47 ns), setup and hold met in every mode at slow and fast corners | setup -1.019 ns and hold -0.022 ns (sign-off); -0.407 ns and +0.004 ns in the flow's nominal-RC timing | ECO on the frozen outline, runs/eco.rst |
 | cells | about 31,000 planned, at most 62,000 | 45,005 after synthesis at H = 3 (42,973 before the wrappers were kept apart) | `make synth`, runs/synthesis_size.rst |
 | model latency | at most 32,000 core cycles after a field's last vector | 29,204 | bench `workload` |
 | utilization | 56% at RTL freeze | 55.9% after scan stitching, 57.4% routed | frozen outline, runs/outline_freeze.rst |
 | aspect | 1.4:1 | 1.402 (core 2,056.80 x 1,466.64 um, die 2,060.64 x 1,474.20 um, 3.038 mm2) | frozen outline |
-| port budgets | west 3.4 ns, north 5.5 ns, south 45% | held by the SDC of every mode; sign-off `sdc` and `constrained` pass | trial outline sign-off |
-| layers | signals on Metal1 to Metal5, grid on Metal5 and TopMetal1, TopMetal2 free | sign-off `routing` passes on Metal2 to Metal5; floorplan check passes | frozen outline |
-| clock insertion delay | at most 3.0 ns | 2.73 ns largest (sign-off `clock_latency_ns`); `test_clk` in shift: 3.071 ns in the clock tree log of the frozen outline, open | trial outline sign-off, runs/clock_tree_and_routing.rst |
-| hold buffers | at most 10% of cell area | 1.67% (1.49% on macro inputs) | run B, `make hold-buffers` |
-| static IR drop | at most 1.6% at the heavier run's power | 0.37% (4.4 mV) at 88.6 mW, the parallel BIST run | trial outline sign-off |
-| scan | 16 chains within one flop, lockup latch at each clock change | 1 x 344 and 15 x 343, one lockup latch; shift simulation passes | run B, `make scan-chains scan-shift` |
-| MBIST | passes on the final netlist | sign-off `gatesim` passes all 12 runs on both netlists | trial outline sign-off |
+| port budgets | west 3.4 ns, north 5.5 ns, south 45% | held by the SDC of every mode; sign-off `sdc` and `constrained` pass | ECO database sign-off |
+| layers | signals on Metal1 to Metal5, grid on Metal5 and TopMetal1, TopMetal2 free | signals on Metal2 to Metal5 and no supply shape on TopMetal2 (floorplan check); sign-off `routing` fails on lost minimum-area patches | ECO database |
+| clock insertion delay | at most 3.0 ns | core_clk 2.722 ns, hclk 1.043 ns, tck 0.532 ns; `test_clk` in shift 3.368 ns, over | ECO database, `make insertion-delay` |
+| hold buffers | at most 10% of cell area | 1.46% (1.32% on macro inputs, 0.04% shift, 0.10% capture) | ECO database, `make hold-buffers` |
+| static IR drop | at most 1.6% at the heavier run's power | 0.42% (5.1 mV) on VDD at the power of the parallel BIST run (90.0 mW, against 47.7 mW for the workload) | ECO database, sign-off `ir` and `make power-runs` |
+| scan | 16 chains within one flop, lockup latch at each clock change | 1 x 344 and 15 x 343, one lockup latch; shift and four-state simulations pass | ECO database, `make scan-chains scan-shift reset-x` |
+| MBIST | passes on the final netlist | sign-off `gatesim` passes all 12 runs on both netlists, `mbist` included | ECO database sign-off |
 | bench | self-checking, mutants and coverage | 12 runs pass; 26 of 30 and 18 of 20 mutants; 99.4% lines, 99.4% branches | `make bench`, sign-off |
 
 ## Using the repository
