@@ -78,6 +78,6 @@ extracted ones after routing. DRC counts are the router's own markers; sign-off'
      - -0.66 (sign-off -4.28)
      - +0.004 (sign-off -0.022)
      - 0
-     - 0 router; 9,912 minimum-area at sign-off
+     - 0 router; 9,906 minimum-area at sign-off
      - 761,355
      - eco.rst
