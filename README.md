@@ -16,8 +16,8 @@ the histogram and candidate stack west of the centre and the hypothesis memory u
 (3.038 mm2). The last whole `signoff run` (on the routed ECO database of commit 9a9a50b's flow, runs/eco.rst) ended
 `SIGNOFF FAIL`: setup misses by 1.019 ns at the slow corner with maximum RC, hold by 0.022 ns on one scan path,
 23 pins are over slew and 25 over capacitance, one clock pin is 0.5 ps over the clock slew limit, the router's
-minimum-area patches were lost in the ECO (fixed in the script, not yet rerun), and the grid's TopVia1 arrays broke
-DRC on the trial outline. Function, equivalence, crossings, gate simulation of every bench run, coverage, mutants, placement, macros,
+minimum-area patches were lost in the ECO (fixed in the script, not yet rerun), and DRC fails on the
+same lost patches, on nine Metal2 width and spacing markers and on one NWell spacing marker. Function, equivalence, crossings, gate simulation of every bench run, coverage, mutants, placement, macros,
 grid, antennas, power, static drop and LVS pass. Every miss stands in `signoff/pending` with its figure. The scan
 clock's insertion delay in shift, 3.368 ns against 3.0 ns, is the one own check that fails.
 
