@@ -49,6 +49,7 @@ module gme_ingest
   logic        ready_q;
   logic [31:0] vector_q;
   logic        vector_valid_q;
+  logic        confident_q;
   logic [7:0]  conf_threshold_q;
   logic [11:0] residual_threshold_q;
   logic        parity_q;
@@ -70,6 +71,7 @@ module gme_ingest
   logic        last_block;
   logic        end_of_field;
   logic        confident;
+  logic [7:0]  conf_threshold_now;
   logic        counted;
   logic        block_write;
   logic        advance;
@@ -88,8 +90,10 @@ module gme_ingest
   assign last_block = (column_q == 6'(COLUMNS - 1)) & (row_q == 6'(ROWS - 1));
   assign end_of_field = vector_q[31];
 
-  // Classify the registered vector
-  assign confident = (vector_q[30:23] >= conf_threshold_q);
+  // Classify the vector as it is captured, against the threshold that the field will hold
+  // The flag is registered beside the vector, so the comparison stays out of the wide fan-out to the banks.
+  assign conf_threshold_now = first_vector ? conf_threshold : conf_threshold_q;
+  assign confident = confident_q;
   assign counted = vector_valid_q & in_range & confident;
   assign block_write = (vector_valid_q & in_range) | (state_q == PAD);
   assign advance = block_write;
@@ -142,6 +146,7 @@ module gme_ingest
     if (!reset_n) begin
       vector_q <= 32'b0;
       vector_valid_q <= 1'b0;
+      confident_q <= (8'b0 >= CONF_THRESHOLD_RESET);
       conf_threshold_q <= CONF_THRESHOLD_RESET;
       residual_threshold_q <= RESIDUAL_THRESHOLD_RESET;
       parity_q <= 1'b0;
@@ -149,6 +154,7 @@ module gme_ingest
       vector_valid_q <= accepted;
       if (accepted) begin
         vector_q <= vec_data;
+        confident_q <= (vec_data[30:23] >= conf_threshold_now);
       end
       if (first_vector) begin
         conf_threshold_q <= conf_threshold;
