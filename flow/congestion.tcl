@@ -4,7 +4,7 @@ source flow/kit.tcl
 read_db $build/gme_stitch.odb
 set ::env(MIN_ROUTING_LAYER) Metal2
 set ::env(MAX_ROUTING_LAYER) Metal5
-source $platform_dir/setRC.tcl
+set_kit_rc
 set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
 
 # Reserve capacity by layer

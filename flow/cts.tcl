@@ -5,7 +5,7 @@ read_db $build/gme_stitch.odb
 read_constraints constraints/gme_func.sdc
 set ::env(MIN_ROUTING_LAYER) Metal2
 set ::env(MAX_ROUTING_LAYER) Metal5
-source $platform_dir/setRC.tcl
+set_kit_rc
 set block [ord::get_db_block]
 set dbu [$block getDefUnits]
 set row_height 3.78
@@ -13,7 +13,7 @@ set row_height 3.78
 # Route clocks on Metal3 to Metal5
 # Their resistance is a half to a quarter of Metal2's, which keeps the trunks across the die short in delay.
 set_routing_layers -signal Metal2-Metal5 -clock Metal3-Metal5
-set_wire_rc -clock -layers {Metal3 Metal4}
+set_clock_wire_rc
 
 # Proc to find the instance that drives a net
 proc driver_of {net} {
@@ -134,18 +134,21 @@ detailed_placement
 estimate_parasitics -placement
 
 # Run repeaters from the core_clk port buffer to the mux
+# A strong buffer drives 500 um of Metal3 or Metal4 in well under its own delay, so wider spacing shortens the
+# insertion delay: at 250 um the scan clock reached 3.368 ns against the 3.0 ns target.
 set core_clk_repeaters [add_repeaters u_core_clock_mux.u_cell/A0 [list [port_point core_clk] [list $centre_x $centre_y]] \
-    250.0 core_clock_repeater]
+    500.0 core_clock_repeater]
 puts "cts: $core_clk_repeaters repeaters from core_clk to its mux"
 detailed_placement
 estimate_parasitics -placement
 
 # Build the trees
 # The kit's fanout limit of 8 binds the clock pins too, so leaf clusters hold 8 sinks at most. Two levels of
-# clusters and 300 um between trunk buffers keep the core tree at about 11 levels across the 2 mm die.
+# clusters and 500 um between trunk buffers keep the core tree short across the 2 mm die. The leaf buffers are of
+# strength 8: a leaf of strength 4 gave one clock pin 150.48 ps of slew at the typical corner, over the 150 ps limit.
 clock_tree_synthesis -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter 100 \
-    -sink_clustering_levels 2 -distance_between_buffers 300 -root_buf sg13g2_buf_16 -tree_buf sg13g2_buf_16 \
-    -sink_clustering_buffer sg13g2_buf_4 -buf_list {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} -obstruction_aware \
+    -sink_clustering_levels 2 -distance_between_buffers 500 -root_buf sg13g2_buf_16 -tree_buf sg13g2_buf_16 \
+    -sink_clustering_buffer sg13g2_buf_8 -buf_list {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} -obstruction_aware \
     -apply_ndr none
 
 # Clock the TDO registers from the root of the tck tree
@@ -203,7 +206,7 @@ set macro_repeaters 0
 foreach gate $gates {
     lassign [[$block findInst $gate] getLocation] x y
     incr macro_repeaters [add_repeaters $gate/CLK [list $mux_point [list [expr {$x / double($dbu)}] \
-        [expr {$y / double($dbu)}]]] 400.0 [string map {. _} $gate]_repeater]
+        [expr {$y / double($dbu)}]]] 600.0 [string map {. _} $gate]_repeater]
 }
 puts "cts: [llength $gates] clock gates on their own tree with $macro_repeaters repeaters"
 detailed_placement

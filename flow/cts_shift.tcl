@@ -6,9 +6,9 @@ set ::clock_tree_built 1
 read_constraints constraints/gme_shift.sdc
 set ::env(MIN_ROUTING_LAYER) Metal2
 set ::env(MAX_ROUTING_LAYER) Metal5
-source $platform_dir/setRC.tcl
+set_kit_rc
 set_routing_layers -signal Metal2-Metal5 -clock Metal3-Metal5
-set_wire_rc -clock -layers {Metal3 Metal4}
+set_clock_wire_rc
 set block [ord::get_db_block]
 set dbu [$block getDefUnits]
 
@@ -60,10 +60,11 @@ proc path_to {point} {
 insert_buffer -buffer_cell sg13g2_buf_16 -net [get_nets test_clk] -location $port -buffer_name scan_clock_port
 
 # Run repeaters to both clock muxes
+# At 250 um the shift clock took 3.368 ns to the latest register, over the 3.0 ns target; 500 um halves the stages.
 set core_point [centre_of [$core_mux getBBox]]
 set fabric_point [centre_of [$fabric_mux getBBox]]
-set core_repeaters [add_repeaters u_core_clock_mux.u_cell/A1 [path_to $core_point] 250.0 scan_clock_core]
-set fabric_repeaters [add_repeaters u_fabric_clock_mux.u_cell/A1 [path_to $fabric_point] 250.0 scan_clock_fabric]
+set core_repeaters [add_repeaters u_core_clock_mux.u_cell/A1 [path_to $core_point] 500.0 scan_clock_core]
+set fabric_repeaters [add_repeaters u_fabric_clock_mux.u_cell/A1 [path_to $fabric_point] 500.0 scan_clock_fabric]
 puts "scan clock: $core_repeaters repeaters to the core mux, $fabric_repeaters to the fabric mux"
 
 # Proc to give the mean and the largest latency of a list of registers

@@ -7,27 +7,19 @@ set ::clock_tree_built 1
 read_constraints constraints/gme_func.sdc
 set ::env(MIN_ROUTING_LAYER) Metal2
 set ::env(MAX_ROUTING_LAYER) Metal5
-source $platform_dir/setRC.tcl
+set_kit_rc
 set_routing_layers -signal Metal2-Metal5 -clock Metal3-Metal5
-set_wire_rc -clock -layers {Metal3 Metal4}
+set_clock_wire_rc
 
-# Extract the routed wires with the kit's rules
-extract_parasitics -ext_model_file $platform_dir/IHP_rcx_patterns.rules
-write_spef $build/gme_eco_start.spef
-read_spef -corner slow $build/gme_eco_start.spef
-read_spef -corner fast $build/gme_eco_start.spef
+# Extract the routed wires with the kit's rules, scaled by corner
+extract_by_corner $build/gme_eco_start.spef
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 
 remove_fillers
 
-# Repair slew and capacitance on every net
-# The test-mode net is constant under case analysis, and the resizer leaves constant nets alone, so its 10 ns
-# slew across the die was never repaired. Its case analysis is lifted for this repair and set again after it.
-set scan_mode_driver [get_pins -of_objects [get_nets scan_mode] -filter "direction == output"]
-unset_case_analysis $scan_mode_driver
-repair_design
-set_case_analysis 0 $scan_mode_driver
+# Repair slew and capacitance on every net, the test-mode net included
+repair_design_all 0
 
 # Repair setup and then hold at both corners
 repair_timing -setup -setup_margin 0.05
@@ -58,9 +50,7 @@ global_route -congestion_iterations 50 -verbose -congestion_report_file $build/r
 
 # Repair again on the new global routes
 estimate_parasitics -global_routing
-unset_case_analysis $scan_mode_driver
-repair_design
-set_case_analysis 0 $scan_mode_driver
+repair_design_all 0
 repair_timing -setup -setup_margin 0.05
 repair_timing -hold -hold_margin 0.05
 global_route -start_incremental
@@ -102,10 +92,7 @@ write_db $build/gme_eco.odb
 puts "eco: wrote $build/gme_eco.odb"
 
 # Report the result on fresh parasitics
-extract_parasitics -ext_model_file $platform_dir/IHP_rcx_patterns.rules
-write_spef $build/gme_eco_end.spef
-read_spef -corner slow $build/gme_eco_end.spef
-read_spef -corner fast $build/gme_eco_end.spef
+extract_by_corner $build/gme_eco_end.spef
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 report_check_types -max_slew -max_capacitance -violators

@@ -6,9 +6,9 @@ set ::clock_tree_built 1
 read_constraints constraints/gme_func.sdc
 set ::env(MIN_ROUTING_LAYER) Metal2
 set ::env(MAX_ROUTING_LAYER) Metal5
-source $platform_dir/setRC.tcl
+set_kit_rc
 set_routing_layers -signal Metal2-Metal5 -clock Metal3-Metal5
-set_wire_rc -clock -layers {Metal3 Metal4}
+set_clock_wire_rc
 
 # Take trst_n to the TDO registers through one buffer
 # Their recovery check faces the falling edge of tck, which leaves 1.0 ns after the 45% budget and the uncertainty,
@@ -94,7 +94,7 @@ global_route -congestion_iterations 50 -verbose -congestion_report_file $build/r
 # Routes around the macros come out longer than placement's estimate, most of all on the static scan_mode net.
 estimate_parasitics -global_routing
 set_max_fanout 8 [current_design]
-repair_design
+repair_design_all 0
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental

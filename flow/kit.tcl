@@ -47,6 +47,108 @@ foreach corner $corners {
     }
 }
 
+# Wire parasitics by corner
+# The platform's setRC.tcl gives each via 2 ohms, a tenth of the technology LEF's RESISTANCE, and writes that into
+# the database's technology, which extraction reads. The cut layers get the LEF's figures back after it, so that
+# estimates and extraction count the vias as the sign-off extraction does. That extraction also scales capacitance
+# by corner (its slow SPEF carries a capacitance unit of 1.12 pF, its fast one 0.88 pF), and so do the estimates
+# and extractions here.
+set cut_resistances {Cont 22.0 Via1 20.0 Via2 20.0 Via3 20.0 Via4 20.0 TopVia1 4.0 TopVia2 2.2}
+set capacitance_scales {slow 1.12 typ 1.0 fast 0.88}
+
+# Proc to set the kit's wire and via parasitics at each loaded corner
+# Each layer and wire setting of the platform's file is repeated for each corner with its capacitance scaled.
+proc set_kit_rc {} {
+    global platform_dir cut_resistances capacitance_scales corners
+    set file [open $platform_dir/setRC.tcl]
+    set settings [split [read $file] "\n"]
+    close $file
+    set count 0
+    foreach line $settings {
+        set words [regexp -inline -all {\S+} $line]
+        if {[lindex $words 0] ni {set_layer_rc set_wire_rc}} {
+            continue
+        }
+        foreach corner $corners {
+            set scaled $words
+            set at [lsearch -exact $scaled -capacitance]
+            if {$at >= 0} {
+                lset scaled [expr {$at + 1}] [expr {[lindex $scaled $at+1] * [dict get $capacitance_scales $corner]}]
+            }
+            {*}$scaled -corner $corner
+        }
+        incr count
+    }
+    if {$count < 10} {
+        error "flow: read only $count parasitic settings from $platform_dir/setRC.tcl"
+    }
+    dict for {layer ohms} $cut_resistances {
+        [[ord::get_db_tech] findLayer $layer] setResistance $ohms
+        if {$layer ne "Cont"} {
+            foreach corner $corners {
+                set_layer_rc -via $layer -resistance [expr {$ohms / 1000.0}] -corner $corner
+            }
+        }
+    }
+}
+
+# Proc to take clock wire parasitics from Metal3 and Metal4 at each loaded corner
+proc set_clock_wire_rc {} {
+    global corners
+    foreach corner $corners {
+        set_wire_rc -clock -layers {Metal3 Metal4} -corner $corner
+    }
+}
+
+# Proc to write a SPEF with the capacitance unit of a corner
+# Only the header's unit changes, as in the sign-off extraction.
+proc scale_spef {raw corner scaled} {
+    global capacitance_scales
+    set in [open $raw r]
+    set out [open $scaled w]
+    set found 0
+    while {[gets $in line] >= 0} {
+        if {[regexp {^\*C_UNIT\s+1\s+PF\s*$} $line]} {
+            puts $out "*C_UNIT [dict get $capacitance_scales $corner] PF"
+            set found 1
+            break
+        }
+        puts $out $line
+    }
+    if {!$found} {
+        close $in
+        close $out
+        error "flow: $raw has no capacitance unit of 1 PF to scale"
+    }
+    fcopy $in $out
+    close $in
+    close $out
+}
+
+# Proc to extract the routed wires and read them at each loaded corner, scaled
+proc extract_by_corner {raw} {
+    global platform_dir corners
+    extract_parasitics -ext_model_file $platform_dir/IHP_rcx_patterns.rules
+    write_spef $raw
+    foreach corner $corners {
+        set scaled [file rootname $raw]_$corner.spef
+        scale_spef $raw $corner $scaled
+        read_spef -corner $corner $scaled
+    }
+}
+
+# Proc to repair slew, capacitance and fanout on every net with margin
+# The test-mode net is constant under case analysis, and the resizer leaves constant nets alone, so its 10 ns slew
+# across the die would never be repaired: its case analysis is lifted for the repair and set again after it. The
+# margins cover routes that come out longer than the estimate; the routed ECO database without them left 23 pins
+# over slew and 25 over capacitance at the slow corner.
+proc repair_design_all {scan_mode_value} {
+    set driver [get_pins -of_objects [get_nets scan_mode] -filter "direction == output"]
+    unset_case_analysis $driver
+    repair_design -slew_margin 20 -cap_margin 20
+    set_case_analysis $scan_mode_value $driver
+}
+
 # Stop on constraints that match nothing
 proc read_constraints {file} {
     utl::teeStringBegin

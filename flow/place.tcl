@@ -7,7 +7,7 @@ read_constraints constraints/gme_func.sdc
 # Set wire parasitics and routing layers
 set ::env(MIN_ROUTING_LAYER) Metal2
 set ::env(MAX_ROUTING_LAYER) Metal5
-source $platform_dir/setRC.tcl
+set_kit_rc
 set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
 
 # Keep the TAP in the south-west corner beside its pins
@@ -53,7 +53,7 @@ odb::dbRegion_destroy $tap_region
 estimate_parasitics -placement
 
 # Repair slew, capacitance and fanout
-repair_design
+repair_design_all 0
 repair_tie_fanout -separation 2.0 [get_lib_pins -of_objects [get_lib_cells sg13g2_tielo] -filter "direction == output"]
 repair_tie_fanout -separation 2.0 [get_lib_pins -of_objects [get_lib_cells sg13g2_tiehi] -filter "direction == output"]
 

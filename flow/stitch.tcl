@@ -8,7 +8,7 @@ read_db $build/gme_place.odb
 read_constraints constraints/gme_shift.sdc
 set ::env(MIN_ROUTING_LAYER) Metal2
 set ::env(MAX_ROUTING_LAYER) Metal5
-source $platform_dir/setRC.tcl
+set_kit_rc
 set block [ord::get_db_block]
 set dbu [$block getDefUnits]
 set chain_count 16
@@ -132,7 +132,7 @@ puts "stitch: $lockups lockup latches"
 
 # Buffer the new nets and legalize
 estimate_parasitics -placement
-repair_design
+repair_design_all 1
 detailed_placement
 check_placement -verbose
 global_connect

@@ -12,16 +12,13 @@ if {$stage ne "stitch"} {
 read_constraints constraints/gme_$mode.sdc
 set ::env(MIN_ROUTING_LAYER) Metal2
 set ::env(MAX_ROUTING_LAYER) Metal5
-source $platform_dir/setRC.tcl
+set_kit_rc
 set_routing_layers -signal Metal2-Metal5 -clock Metal3-Metal5
-set_wire_rc -clock -layers {Metal3 Metal4}
+set_clock_wire_rc
 
 # Take parasitics from placement, or extract them from the routed wires with the kit's rules
 if {$stage in {route eco final}} {
-    extract_parasitics -ext_model_file $platform_dir/IHP_rcx_patterns.rules
-    write_spef $build/gme_${stage}_$mode.spef
-    read_spef -corner slow $build/gme_${stage}_$mode.spef
-    read_spef -corner fast $build/gme_${stage}_$mode.spef
+    extract_by_corner $build/gme_${stage}_$mode.spef
 } else {
     estimate_parasitics -placement
 }

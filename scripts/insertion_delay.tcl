@@ -25,12 +25,38 @@ foreach net [[ord::get_db_block] getNets] {
         break
     }
 }
-# The timer takes extracted parasitics only from SPEF, so they pass through a file.
+# The timer takes extracted parasitics only from SPEF, so they pass through a file. The cut layers take the
+# technology LEF's via resistances, which the platform's RC settings lower tenfold in the database.
+set cut_resistances {Cont 22.0 Via1 20.0 Via2 20.0 Via3 20.0 Via4 20.0 TopVia1 4.0 TopVia2 2.2}
 if {$routed} {
+    dict for {layer ohms} $cut_resistances {
+        [[ord::get_db_tech] findLayer $layer] setResistance $ohms
+    }
     define_process_corner -ext_model_index 0 X
-    extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+    extract_parasitics -ext_model_file $platform_dir/IHP_rcx_patterns.rules
     set spef [file rootname $::env(REPORT)].spef
-    write_spef $spef
+    write_spef $spef.raw
+
+    # Scale the capacitance to the slow corner's, 1.12 times the extraction, as the sign-off extraction does
+    set in [open $spef.raw r]
+    set out [open $spef w]
+    set scaled 0
+    while {[gets $in line] >= 0} {
+        if {[regexp {^\*C_UNIT\s+1\s+PF\s*$} $line]} {
+            puts $out "*C_UNIT 1.12 PF"
+            set scaled 1
+            break
+        }
+        puts $out $line
+    }
+    fcopy $in $out
+    close $in
+    close $out
+    file delete $spef.raw
+    if {!$scaled} {
+        puts "insertion_delay: FAIL the extraction has no capacitance unit of 1 PF to scale"
+        exit 1
+    }
     set counts {}
     foreach step {before after} {
         utl::teeStringBegin
@@ -53,8 +79,13 @@ if {$routed} {
     set ::env(MIN_ROUTING_LAYER) Metal2
     set ::env(MAX_ROUTING_LAYER) Metal5
     source $platform_dir/setRC.tcl
+    dict for {layer ohms} $cut_resistances {
+        if {$layer ne "Cont"} {
+            set_layer_rc -via $layer -resistance [expr {$ohms / 1000.0}]
+        }
+    }
     estimate_parasitics -placement
-    puts "insertion_delay: parasitics estimated from placement, the database has no routing"
+    puts "insertion_delay: parasitics estimated from placement without the slow corner's capacitance scale, the database has no routing"
 }
 
 # Read the latency at every macro clock pin
