@@ -503,6 +503,13 @@ The RTL is frozen at commit 00f7a25, the last commit that changed ``rtl/``, with
 the outline below was fixed from the placed cell area of that RTL. From here on an RTL change needs a reason from
 a report, a review or a failing test, and changes the figures of the runs that follow it.
 
+One change was made after the freeze, at commit e78de61: the ingest registers its confident flag beside the
+vector, comparing the incoming confidence against the threshold that the field will hold, instead of comparing the
+registered vector afterwards. The reason is the sign-off slack report of the routed ECO database (runs/eco.rst),
+whose worst setup path, -1.019 ns at the slow corner, ran from ``u_ingest.vector_q`` through that comparison and a
+gate driving 373 fF across the die to the field banks' write registers. The flag's value in every cycle is
+unchanged; the bench runs, coverage and mutant figures are the same after it.
+
 Main sizes and margins
 ----------------------
 

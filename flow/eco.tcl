@@ -18,7 +18,9 @@ report_worst_slack -min -digits 3
 
 remove_fillers
 
-# Repair slew and capacitance on every net, the test-mode net included
+# Repair slew, capacitance and fanout on every net, the test-mode net included
+# The Liberty's default fanout limit of 8 is set on the design, as in global routing, so that the resizer acts on it.
+set_max_fanout 8 [current_design]
 repair_design_all 0
 
 # Repair setup and then hold at both corners
