@@ -4,6 +4,7 @@ Runs
 Every run of the flow that decided something, in order. Setup and hold are the worst slack at the slow corner in
 ``func`` (``mbist`` reads the same) unless a row says otherwise, with placement parasitics up to the clock tree and
 extracted ones after routing. DRC counts are the router's own markers; sign-off's deck results are in the records.
+``runs/signoff.csv`` is written by ``signoff run signoff/gme.toml --record`` and is not edited by hand.
 
 .. list-table::
    :header-rows: 1
@@ -81,3 +82,12 @@ extracted ones after routing. DRC counts are the router's own markers; sign-off'
      - 0 router; 9,906 minimum-area at sign-off
      - 761,355
      - eco.rst
+   * - sign-off parasitics in the flow, registered confident flag
+     - ECO and GDS
+     - -0.432 (sign-off -0.228)
+     - -0.45 (sign-off)
+     - +0.018 (sign-off +0.035, shift, fast)
+     - 0
+     - 0 router; 1 NWell marker at sign-off
+     - 786,633
+     - parasitics_by_corner.rst

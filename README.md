@@ -9,34 +9,34 @@ chains, memory BIST on every macro and an IEEE 1149.1 TAP.
 
 ![Placed layout](runs/layout.png)
 
-The picture shows the routed design after the ECO on the frozen outline (runs/eco.rst): the field 0 banks along the north edge, the field 1 banks along the south edge,
+The picture shows the routed design after the ECO (runs/parasitics_by_corner.rst): the field 0 banks along the north edge, the field 1 banks along the south edge,
 the histogram and candidate stack west of the centre and the hypothesis memory under the field 0 banks.
 
-**Status: not signed off.** The RTL is frozen at commit 00f7a25 and the outline at a die of 2,060.64 x 1,474.20 um
-(3.038 mm2). The last whole `signoff run` (on the routed ECO database of commit 9a9a50b's flow, runs/eco.rst) ended
-`SIGNOFF FAIL`: setup misses by 1.019 ns at the slow corner with maximum RC, hold by 0.022 ns on one scan path,
-23 pins are over slew and 25 over capacitance, one clock pin is 0.5 ps over the clock slew limit, the router's
-minimum-area patches were lost in the ECO (fixed in the script, not yet rerun), and DRC fails on the
-same lost patches, on nine Metal2 width and spacing markers and on one NWell spacing marker. Function, equivalence, crossings, gate simulation of every bench run, coverage, mutants, placement, macros,
-grid, antennas, power, static drop and LVS pass. Every miss stands in `signoff/pending` with its figure. The scan
-clock's insertion delay in shift, 3.368 ns against 3.0 ns, is the one own check that fails.
+**Status: not signed off.** The RTL was frozen at commit 00f7a25 and changed once after it, at commit e78de61,
+for a slack report (see the specification's "RTL freeze"); the outline is a die of 2,060.64 x 1,474.20 um
+(3.038 mm2). The last whole `signoff run`, with `--record` (on a copy of the routed ECO database of the flow of
+commit 217035c, runs/parasitics_by_corner.rst), ended `SIGNOFF FAIL`: setup misses by 0.228 ns on five endpoints at the slow corner, 2 pins are over slew and up to 7 over capacitance, and DRC finds one NWell spacing marker; these three stand open in `signoff/pending`, and the run failed further only on the pending rows that it showed to be fixed (clock slew, routing, record), since removed. Function, equivalence,
+crossings, gate simulation of every bench run, coverage, mutants, placement, macros, grid, routing, antennas, clock
+slew, power, static drop and LVS pass, and so do all of the project's own checks. Every miss stands in
+`signoff/pending` with its figure. `make signoff` from a clean checkout was not run on this flow; the recorded run
+read the outputs of `make final`, copied aside.
 
 ## Targets
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock | 118 MHz (8.47 ns), setup and hold met in every mode at slow and fast corners | setup -1.019 ns and hold -0.022 ns (sign-off); -0.407 ns and +0.004 ns in the flow's nominal-RC timing | ECO on the frozen outline, runs/eco.rst |
-| cells | about 31,000 planned, at most 62,000 | 45,005 after synthesis at H = 3 (42,973 before the wrappers were kept apart) | `make synth`, runs/synthesis_size.rst |
+| core clock | 118 MHz (8.47 ns), setup and hold met in every mode at slow and fast corners | setup -0.228 ns on 5 endpoints at the slow corner, hold +0.035 ns (sign-off); the flow reads -0.432 ns and +0.018 ns with the sign-off's parasitics | runs/parasitics_by_corner.rst |
+| cells | about 31,000 planned, at most 62,000 | 45,237 after synthesis at H = 3 (42,973 before the wrappers were kept apart) | `make synth`, runs/synthesis_size.rst |
 | model latency | at most 32,000 core cycles after a field's last vector | 29,204 | bench `workload` |
-| utilization | 56% at RTL freeze | 55.9% after scan stitching, 57.4% routed | frozen outline, runs/outline_freeze.rst |
+| utilization | 56% at RTL freeze | 55.9% after scan stitching at the freeze, 56% placed and 58% after the tree in the last run | runs/outline_freeze.rst, runs/parasitics_by_corner.rst |
 | aspect | 1.4:1 | 1.402 (core 2,056.80 x 1,466.64 um, die 2,060.64 x 1,474.20 um, 3.038 mm2) | frozen outline |
-| port budgets | west 3.4 ns, north 5.5 ns, south 45% | held by the SDC of every mode; sign-off `sdc` and `constrained` pass | ECO database sign-off |
-| layers | signals on Metal1 to Metal5, grid on Metal5 and TopMetal1, TopMetal2 free | signals on Metal2 to Metal5 and no supply shape on TopMetal2 (floorplan check); sign-off `routing` fails on lost minimum-area patches | ECO database |
-| clock insertion delay | at most 3.0 ns | core_clk 2.722 ns, hclk 1.043 ns, tck 0.532 ns; `test_clk` in shift 3.368 ns, over | ECO database, `make insertion-delay` |
-| hold buffers | at most 10% of cell area | 1.46% (1.32% on macro inputs, 0.04% shift, 0.10% capture) | ECO database, `make hold-buffers` |
-| static IR drop | at most 1.6% at the heavier run's power | 0.42% (5.1 mV) on VDD at the power of the parallel BIST run (90.0 mW, against 47.7 mW for the workload) | ECO database, sign-off `ir` and `make power-runs` |
-| scan | 16 chains within one flop, lockup latch at each clock change | 1 x 344 and 15 x 343, one lockup latch; shift and four-state simulations pass | ECO database, `make scan-chains scan-shift reset-x` |
-| MBIST | passes on the final netlist | sign-off `gatesim` passes all 12 runs on both netlists, `mbist` included | ECO database sign-off |
+| port budgets | west 3.4 ns, north 5.5 ns, south 45% | held by the SDC of every mode; sign-off `sdc` and `constrained` pass | runs/parasitics_by_corner.rst |
+| layers | signals on Metal1 to Metal5, grid on Metal5 and TopMetal1, TopMetal2 free | signals on Metal2 to Metal5 and no supply shape on TopMetal2 (floorplan check); sign-off `routing` passes | runs/parasitics_by_corner.rst |
+| clock insertion delay | at most 3.0 ns | core_clk 2.421 ns, hclk 1.045 ns, tck 0.586 ns, `test_clk` in shift 2.894 ns | runs/parasitics_by_corner.rst, `make insertion-delay` |
+| hold buffers | at most 10% of cell area | 1.68% (1.51% on macro inputs, 0.08% shift, 0.10% capture) | runs/parasitics_by_corner.rst, `make hold-buffers` |
+| static IR drop | at most 1.6% at the heavier run's power | 0.43% (5.1 mV) on VDD at the power of the parallel BIST run (95.0 mW, against 52.6 mW for the workload) | runs/parasitics_by_corner.rst, sign-off `ir` and `make power-runs` |
+| scan | 16 chains within one flop, lockup latch at each clock change | 1 x 344 and 15 x 343, one lockup latch; shift and four-state simulations pass | runs/parasitics_by_corner.rst, `make scan-chains scan-shift reset-x` |
+| MBIST | passes on the final netlist | sign-off `gatesim` passes all 12 runs on both netlists, `mbist` included | runs/parasitics_by_corner.rst |
 | bench | self-checking, mutants and coverage | 12 runs pass; 26 of 30 and 18 of 20 mutants; 99.4% lines, 99.4% branches | `make bench`, sign-off |
 
 ## Using the repository
