@@ -113,3 +113,16 @@ core_clk insertion                  2.722 ns          2.421 ns
 hold cells, share of area           1.46%             1.68%
 router violations                   0                 0
 =================================== ================= =================
+
+With the updated pending list, ``signoff run signoff/gme.toml -D flow=build/snap3 --only
+record,clocks,slack,electrical,drc`` on the same copy reads:
+
+.. code-block:: text
+
+   OPEN  electrical   18 of 28 items passed, 140 s
+   OPEN  slack        61 of 63 items passed, 141 s
+   PASS  clocks       30 of 30 items passed, 272 s
+   OPEN  drc          3 of 4 items passed, 2064 s
+   PASS  record       4 of 4 items passed, 0 s
+
+The CI command (``.ci/run``) passed on a fresh clone of this commit's parent with an empty HOME.
