@@ -250,8 +250,12 @@ read_constraints constraints/gme_func.sdc
 estimate_parasitics -placement
 report_clock_skew -digits 3
 
-# Repair setup, then hold at both corners with margin
+# Repair setup, take out the rebuffer chains and repair again by sizing, then hold at both corners with margin
+# The stage's repair left 203 rebuffer cells, some in chains of single-strength cells on the divider's side paths.
 repair_timing -setup -setup_margin 0.02
+remove_rebuffers cts
+estimate_parasitics -placement
+repair_timing -setup -setup_margin 0.02 -skip_buffering
 repair_timing -hold -hold_margin 0.05
 detailed_placement
 check_placement -verbose

@@ -23,8 +23,9 @@ remove_fillers
 set_max_fanout 8 [current_design]
 repair_design_all 0
 
-# Repair setup and then hold at both corners
-repair_timing -setup -setup_margin 0.05
+# Repair setup and then hold at both corners on the extracted parasitics
+# The setup margin covers the change that the full reroute below brings to every wire.
+repair_timing -setup -setup_margin 0.1
 repair_timing -hold -hold_margin 0.05
 detailed_placement
 check_placement -verbose
@@ -50,10 +51,12 @@ set_global_routing_layer_adjustment Metal4 0.15
 set_global_routing_layer_adjustment Metal5 0.1
 global_route -congestion_iterations 50 -verbose -congestion_report_file $build/reports/eco_congestion.rpt
 
-# Repair again on the new global routes
+# Repair slew, capacitance and hold again on the new global routes, with a wider electrical margin
+# Setup is not repaired on the global-route estimate, which read -1.020 ns on 120 endpoints where extraction had
+# read +0.023 ns just before; its repair inserted 332 buffers, chains on the divider among them, and the routed
+# result then read -0.228 ns at sign-off (runs/parasitics_by_corner.rst).
 estimate_parasitics -global_routing
-repair_design_all 0
-repair_timing -setup -setup_margin 0.05
+repair_design_all 0 40
 repair_timing -hold -hold_margin 0.05
 global_route -start_incremental
 detailed_placement

@@ -99,8 +99,10 @@ global_route -start_incremental
 detailed_placement
 global_route -end_incremental
 
-# Repair setup, then hold with margin, on the global routes
-repair_timing -setup -setup_margin 0.02
+# Repair hold with margin on the global routes, and leave setup to the ECO on extracted parasitics
+# The global-route estimate reads setup far worse than extraction does: -1.14 ns here against -0.567 ns extracted on
+# the routed database. Setup repair on the estimate inserted 762 buffers, many in rebuffer chains on the divider,
+# and resized 706 cells without meeting it (runs/parasitics_by_corner.rst).
 repair_timing -hold -hold_margin 0.05
 global_route -start_incremental
 detailed_placement

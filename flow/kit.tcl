@@ -141,12 +141,29 @@ proc extract_by_corner {raw} {
 # The test-mode net is constant under case analysis, and the resizer leaves constant nets alone, so its 10 ns slew
 # across the die would never be repaired: its case analysis is lifted for the repair and set again after it. The
 # margins cover routes that come out longer than the estimate; the routed ECO database without them left 23 pins
-# over slew and 25 over capacitance at the slow corner.
-proc repair_design_all {scan_mode_value} {
+# over slew and 25 over capacitance at the slow corner. The routed stages pass a wider margin: with 20% on the global
+# routes, extraction still read up to 344 fF against 300 and 2.58 ns against 2.51 (runs/parasitics_by_corner.rst).
+proc repair_design_all {scan_mode_value {margin 20}} {
     set driver [get_pins -of_objects [get_nets scan_mode] -filter "direction == output"]
     unset_case_analysis $driver
-    repair_design -slew_margin 20 -cap_margin 20
+    repair_design -slew_margin $margin -cap_margin $margin
     set_case_analysis $scan_mode_value $driver
+}
+
+# Proc to take out the rebuffer chains that setup repair leaves
+# repair_timing strings single-strength rebuffer cells along side paths and then stops on them. remove_buffers with
+# no argument strips every buffer, the clock trees too, so it is called only with a list that is not empty.
+proc remove_rebuffers {stage} {
+    set rebuffers {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[string match rebuffer* [$inst getName]]} {
+            lappend rebuffers [$inst getName]
+        }
+    }
+    puts "$stage: removing [llength $rebuffers] rebuffer cells"
+    if {[llength $rebuffers]} {
+        remove_buffers {*}$rebuffers
+    }
 }
 
 # Stop on constraints that match nothing

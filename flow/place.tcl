@@ -67,18 +67,8 @@ estimate_parasitics -placement
 # Deep fanout trees of single-strength buffers behind control registers cost up to 3 ns before this step.
 repair_timing -setup
 
-# Take out the rebuffer chains
-# repair_timing strings single-strength rebuffer cells along side paths and then stops on them, so they go again.
-set rebuffers {}
-foreach inst [[ord::get_db_block] getInsts] {
-    if {[string match rebuffer* [$inst getName]]} {
-        lappend rebuffers [$inst getName]
-    }
-}
-puts "place: removing [llength $rebuffers] rebuffer cells"
-if {[llength $rebuffers]} {
-    remove_buffers {*}$rebuffers
-}
+# Take out the rebuffer chains and repair again by sizing
+remove_rebuffers place
 estimate_parasitics -placement
 repair_timing -setup -skip_buffering
 detailed_placement
