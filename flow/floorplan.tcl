@@ -192,6 +192,38 @@ foreach box $blockages {
 }
 puts "floorplan: [llength $blockages] channel blockages"
 
+# Clear the row beside a macro edge where the row's NWell faces the macro
+# The SRAMs' own NWell reaches 0.225 um past their edge and a row's NWell 0.39 um past the row, so a row whose NWell
+# side lies within 2.42 um of a macro leaves less than the 1.8 um of PWell that rule NW.b1 asks between them. The
+# routed run of the first pass had one such marker over candidate 1, whose north edge stands 2.18 um below an MX
+# row. R0 rows carry their NWell on the north half and MX rows on the south half.
+set nwell_reach [expr {round(2.42 * [$block getDefUnits])}]
+set nwell_cuts {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+        continue
+    }
+    set macro [$inst getBBox]
+    foreach row [$block getRows] {
+        set box [$row getBBox]
+        if {[$box xMin] >= [$macro xMax] || [$box xMax] <= [$macro xMin]} {
+            continue
+        }
+        set above [expr {[$row getOrient] eq "MX" && [$box yMin] >= [$macro yMax] &&
+                         [$box yMin] - [$macro yMax] < $nwell_reach}]
+        set below [expr {[$row getOrient] eq "R0" && [$box yMax] <= [$macro yMin] &&
+                         [$macro yMin] - [$box yMax] < $nwell_reach}]
+        if {$above || $below} {
+            lappend nwell_cuts [list [$macro xMin] [$box yMin] [$macro xMax] [$box yMax]]
+        }
+    }
+}
+foreach box $nwell_cuts {
+    odb::dbBlockage_create $block {*}$box
+    cut_rows_in {*}$box
+}
+puts "floorplan: [llength $nwell_cuts] rows cleared along macro edges for NWell spacing"
+
 # Split tie cells per load
 repair_tie_fanout -separation 2.0 [get_lib_pins -of_objects [get_lib_cells sg13g2_tielo] -filter "direction == output"]
 repair_tie_fanout -separation 2.0 [get_lib_pins -of_objects [get_lib_cells sg13g2_tiehi] -filter "direction == output"]
