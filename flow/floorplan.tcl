@@ -140,31 +140,6 @@ foreach inst [$block getInsts] {
 }
 cut_rows
 
-# Proc to remove the row sites inside a box
-proc cut_rows_in {x1 y1 x2 y2} {
-    set block [ord::get_db_block]
-    foreach row [$block getRows] {
-        set box [$row getBBox]
-        if {[$box yMin] >= $y2 || [$box yMax] <= $y1 || [$box xMin] >= $x2 || [$box xMax] <= $x1} {
-            continue
-        }
-        set site [$row getSite]
-        set width [$site getWidth]
-        set name [$row getName]
-        set orient [$row getOrient]
-        set west_sites [expr {max(0, ($x1 - [$box xMin]) / $width)}]
-        set east_x [expr {[$box xMin] + (($x2 - [$box xMin] + $width - 1) / $width) * $width}]
-        set east_sites [expr {([$box xMax] - $east_x) / $width}]
-        odb::dbRow_destroy $row
-        if {$west_sites > 0} {
-            odb::dbRow_create $block ${name}_west $site [$box xMin] [$box yMin] $orient HORIZONTAL $west_sites $width
-        }
-        if {$east_sites > 0} {
-            odb::dbRow_create $block ${name}_east $site $east_x [$box yMin] $orient HORIZONTAL $east_sites $width
-        }
-    }
-}
-
 # Proc to give the gap between two placed macros
 proc gap_between {first second} {
     set block [ord::get_db_block]
@@ -191,38 +166,6 @@ foreach box $blockages {
     cut_rows_in {*}$box
 }
 puts "floorplan: [llength $blockages] channel blockages"
-
-# Clear the row beside a macro edge where the row's NWell faces the macro
-# The SRAMs' own NWell reaches 0.225 um past their edge and a row's NWell 0.39 um past the row, so a row whose NWell
-# side lies within 2.42 um of a macro leaves less than the 1.8 um of PWell that rule NW.b1 asks between them. The
-# routed run of the first pass had one such marker over candidate 1, whose north edge stands 2.18 um below an MX
-# row. R0 rows carry their NWell on the north half and MX rows on the south half.
-set nwell_reach [expr {round(2.42 * [$block getDefUnits])}]
-set nwell_cuts {}
-foreach inst [$block getInsts] {
-    if {![[$inst getMaster] isBlock]} {
-        continue
-    }
-    set macro [$inst getBBox]
-    foreach row [$block getRows] {
-        set box [$row getBBox]
-        if {[$box xMin] >= [$macro xMax] || [$box xMax] <= [$macro xMin]} {
-            continue
-        }
-        set above [expr {[$row getOrient] eq "MX" && [$box yMin] >= [$macro yMax] &&
-                         [$box yMin] - [$macro yMax] < $nwell_reach}]
-        set below [expr {[$row getOrient] eq "R0" && [$box yMax] <= [$macro yMin] &&
-                         [$macro yMin] - [$box yMax] < $nwell_reach}]
-        if {$above || $below} {
-            lappend nwell_cuts [list [$macro xMin] [$box yMin] [$macro xMax] [$box yMax]]
-        }
-    }
-}
-foreach box $nwell_cuts {
-    odb::dbBlockage_create $block {*}$box
-    cut_rows_in {*}$box
-}
-puts "floorplan: [llength $nwell_cuts] rows cleared along macro edges for NWell spacing"
 
 # Split tie cells per load
 repair_tie_fanout -separation 2.0 [get_lib_pins -of_objects [get_lib_cells sg13g2_tielo] -filter "direction == output"]

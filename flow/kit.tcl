@@ -256,3 +256,64 @@ proc slow_latency {pin_name} {
     }
     return [sta::time_sta_ui [dict get [lindex $found 1] slow]]
 }
+
+# Proc to remove the row sites inside a box
+proc cut_rows_in {x1 y1 x2 y2} {
+    set block [ord::get_db_block]
+    foreach row [$block getRows] {
+        set box [$row getBBox]
+        if {[$box yMin] >= $y2 || [$box yMax] <= $y1 || [$box xMin] >= $x2 || [$box xMax] <= $x1} {
+            continue
+        }
+        set site [$row getSite]
+        set width [$site getWidth]
+        set name [$row getName]
+        set orient [$row getOrient]
+        set west_sites [expr {max(0, ($x1 - [$box xMin]) / $width)}]
+        set east_x [expr {[$box xMin] + (($x2 - [$box xMin] + $width - 1) / $width) * $width}]
+        set east_sites [expr {([$box xMax] - $east_x) / $width}]
+        odb::dbRow_destroy $row
+        if {$west_sites > 0} {
+            odb::dbRow_create $block ${name}_west $site [$box xMin] [$box yMin] $orient HORIZONTAL $west_sites $width
+        }
+        if {$east_sites > 0} {
+            odb::dbRow_create $block ${name}_east $site $east_x [$box yMin] $orient HORIZONTAL $east_sites $width
+        }
+    }
+}
+
+# Proc to clear the rows beside a macro edge where the row's NWell faces the macro
+# The SRAMs' own NWell reaches 0.225 um past their edge and a row's NWell 0.39 um past the row, so a row whose NWell
+# side lies within 2.42 um of a macro leaves less than the 1.8 um of PWell that rule NW.b1 asks between them. R0
+# rows carry their NWell on the north half and MX rows on the south half. Placement calls this after global
+# placement: with the row cut in the floorplan, timing-driven global placement stopped in its resizer (RSZ-2008).
+proc clear_nwell_rows {stage} {
+    set block [ord::get_db_block]
+    set reach [expr {round(2.42 * [$block getDefUnits])}]
+    set cuts {}
+    foreach inst [$block getInsts] {
+        if {![[$inst getMaster] isBlock]} {
+            continue
+        }
+        set macro [$inst getBBox]
+        foreach row [$block getRows] {
+            set box [$row getBBox]
+            if {[$box xMin] >= [$macro xMax] || [$box xMax] <= [$macro xMin]} {
+                continue
+            }
+            set above [expr {[$row getOrient] eq "MX" && [$box yMin] >= [$macro yMax] &&
+                             [$box yMin] - [$macro yMax] < $reach}]
+            set below [expr {[$row getOrient] eq "R0" && [$box yMax] <= [$macro yMin] &&
+                             [$macro yMin] - [$box yMax] < $reach}]
+            if {$above || $below} {
+                lappend cuts [list [$inst getName] [$macro xMin] [$box yMin] [$macro xMax] [$box yMax]]
+            }
+        }
+    }
+    foreach cut $cuts {
+        set box [lrange $cut 1 end]
+        odb::dbBlockage_create $block {*}$box
+        cut_rows_in {*}$box
+        puts "$stage: row cleared along [lindex $cut 0] for NWell spacing"
+    }
+}

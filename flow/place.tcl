@@ -50,6 +50,7 @@ global_placement -timing_driven -density $::env(PLACE_DENSITY) -pad_left 1 -pad_
 # The detailed placer crashes on a group with cell padding, and the registers stay near where the region put them.
 odb::dbGroup_destroy $tap_group
 odb::dbRegion_destroy $tap_region
+clear_nwell_rows place
 estimate_parasitics -placement
 
 # Repair slew, capacitance and fanout
