@@ -43,7 +43,7 @@ define stage
 	fi
 endef
 
-.PHONY: ci bench early model-test synth synth-units floorplan scan pdn place stitch congestion picture timing $(addprefix timing-,$(MODES)) check-floorplan check-floorplan-fails ci-flow clean cts global-route route eco final final-picture timing-cts timing-route timing-eco timing-final views signoff
+.PHONY: ci bench early model-test synth synth-units floorplan scan pdn place stitch congestion picture timing $(addprefix timing-,$(MODES)) check-floorplan check-floorplan-fails ci-flow clean cts global-route route eco final final-picture timing-cts timing-route timing-eco timing-final views signoff eco-fix
 
 synth:
 	$(call stage,synth,flow/synth.tcl $(RTL_FILES),$(BUILD)/gme_synth.v,yosys -c flow/synth.tcl,$(CLOCK_PERIOD_PS))
@@ -95,6 +95,11 @@ eco: route
 	$(call stage,eco,flow/eco.tcl $(KIT) $(SDC) $(BUILD)/gme_route.odb,$(BUILD)/gme_eco.odb,openroad -exit flow/eco.tcl)
 	@grep -E "^eco:|^worst slack|Number of violations" $(LOGS)/eco.log | tail -n 6
 
+# Repair what the ECO leaves on its extraction and reroute only the nets that changed
+eco-fix: eco
+	$(call stage,eco-fix,flow/eco_fix.tcl $(KIT) $(SDC) $(BUILD)/gme_eco.odb $(BUILD)/gme_eco_end_slow.spef $(BUILD)/gme_eco_end_fast.spef,$(BUILD)/gme_fix.odb,openroad -exit flow/eco_fix.tcl)
+	@grep -E "^eco_fix:|^worst slack|Number of violations" $(LOGS)/eco-fix.log | tail -n 9
+
 # Time a routed or clocked stage in every mode: make timing-route, timing-cts
 timing-cts timing-route timing-eco timing-final: timing-%: %
 	@for mode in $(MODES); do \
@@ -102,8 +107,8 @@ timing-cts timing-route timing-eco timing-final: timing-%: %
 	    grep "^timing:" $(LOGS)/timing-$$mode-$*.log; \
 	done
 
-final: eco
-	$(call stage,final,flow/final.tcl flow/stream.py $(BUILD)/gme_eco.odb,$(BUILD)/gme_final.gds,sh -c "openroad -exit flow/final.tcl && klayout -zz -r flow/stream.py -rd def_path=$(BUILD)/gme_final.def -rd gds_path=$(BUILD)/gme_final.gds -rd lyt=$(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.lyt -rd layer_map=$(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.map -rd lefs=$(LEFS) -rd gds_files=$(GDS_FILES)")
+final: eco-fix
+	$(call stage,final,flow/final.tcl flow/stream.py $(BUILD)/gme_fix.odb,$(BUILD)/gme_final.gds,sh -c "openroad -exit flow/final.tcl && klayout -zz -r flow/stream.py -rd def_path=$(BUILD)/gme_final.def -rd gds_path=$(BUILD)/gme_final.gds -rd lyt=$(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.lyt -rd layer_map=$(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.map -rd lefs=$(LEFS) -rd gds_files=$(GDS_FILES)")
 	@grep -E "^(final|stream):" $(LOGS)/final.log
 
 final-picture: final

@@ -1,7 +1,7 @@
 # Final database
 
 source flow/kit.tcl
-read_db $build/gme_eco.odb
+read_db $build/gme_fix.odb
 set block [ord::get_db_block]
 
 # Check the routed layout once more
