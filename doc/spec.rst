@@ -490,7 +490,8 @@ macros form one stack west of the centre, and the hypothesis memory stands under
 verify array and the field muxes sit in the corridor between the stack and the hypothesis memory. Channels between
 macro backs are 30 um and carry a hard placement blockage. The two channels between facing pin edges in the stack
 are 100 um wide and open to placement, so that the collars and read registers of both macros fit there. A row
-whose NWell half faces a macro edge from less than 2.42 um away carries no cells over the macro's width, so that
+whose NWell half faces a macro edge from less than 2.42 um away carries no cells over the macro's width and 3 um
+beyond each end, so that
 the PWell between the macro's own NWell and the row's keeps the 1.8 um that rule NW.b1 asks; on this floorplan
 that is the first row above candidate 1.
 

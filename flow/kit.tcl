@@ -285,11 +285,14 @@ proc cut_rows_in {x1 y1 x2 y2} {
 # Proc to clear the rows beside a macro edge where the row's NWell faces the macro
 # The SRAMs' own NWell reaches 0.225 um past their edge and a row's NWell 0.39 um past the row, so a row whose NWell
 # side lies within 2.42 um of a macro leaves less than the 1.8 um of PWell that rule NW.b1 asks between them. R0
-# rows carry their NWell on the north half and MX rows on the south half. Placement calls this after global
-# placement: with the row cut in the floorplan, timing-driven global placement stopped in its resizer (RSZ-2008).
+# rows carry their NWell on the north half and MX rows on the south half. The cut reaches 3 um past each end of the
+# macro: cut at the macro's own width, the row's NWell ends left two markers at the macro's corners. Placement calls
+# this after global placement: with the row cut in the floorplan, timing-driven global placement stopped in its
+# resizer (RSZ-2008).
 proc clear_nwell_rows {stage} {
     set block [ord::get_db_block]
     set reach [expr {round(2.42 * [$block getDefUnits])}]
+    set overhang [expr {round(3.0 * [$block getDefUnits])}]
     set cuts {}
     foreach inst [$block getInsts] {
         if {![[$inst getMaster] isBlock]} {
@@ -306,7 +309,8 @@ proc clear_nwell_rows {stage} {
             set below [expr {[$row getOrient] eq "R0" && [$box yMax] <= [$macro yMin] &&
                              [$macro yMin] - [$box yMax] < $reach}]
             if {$above || $below} {
-                lappend cuts [list [$inst getName] [$macro xMin] [$box yMin] [$macro xMax] [$box yMax]]
+                lappend cuts [list [$inst getName] [expr {[$macro xMin] - $overhang}] [$box yMin] \
+                    [expr {[$macro xMax] + $overhang}] [$box yMax]]
             }
         }
     }
