@@ -141,9 +141,13 @@ views: final
 signoff:
 	$(MAKE) clean
 	$(MAKE) ci-flow timing-route final final-picture views THREADS=$(THREADS)
-	signoff run signoff/gme.toml -j $(THREADS)
 	@$(MAKE) -n own-checks > /dev/null 2>&1 || { echo "signoff: no own-checks target, scripts/checks.mk must define it"; exit 1; }
-	$(MAKE) own-checks THREADS=$(THREADS)
+	@# The own checks run whatever the sign-off verdict, and the target fails if either failed.
+	@status=0; \
+	signoff run signoff/gme.toml -j $(THREADS) || status=1; \
+	$(MAKE) own-checks THREADS=$(THREADS) || status=1; \
+	if [ $$status -ne 0 ]; then echo "signoff: the sign-off or an own check did not pass"; fi; \
+	exit $$status
 
 check-floorplan: stitch
 	$(call stage,check-floorplan,scripts/check_floorplan.tcl $(BUILD)/gme_stitch.odb $(wildcard flow/*.tcl),$(BUILD)/reports/check_floorplan.txt,env DATABASE=$(BUILD)/gme_stitch.odb openroad -exit scripts/check_floorplan.tcl)

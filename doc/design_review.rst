@@ -70,8 +70,8 @@ First review
        clock-to-output, so hold cells on all inputs take 10.6% of the cell area.
      - serious
      - ``A_BM`` and ``A_BIST_BM`` tied high, each macro clocked ahead of its pin-edge registers (aimed at
-       0.6 ns; 0.33 to 0.55 ns at the tree in the run of runs/parasitics_by_corner.rst, where hold cells took
-       1.68% of the cell area), and falling-edge launch held in reserve.
+       0.6 ns; 0.31 to 0.55 ns at the tree in run 3 of runs/incremental_eco.rst, where hold cells took 1.71% of
+       the cell area), and falling-edge launch held in reserve.
      - The hold-buffer script on the routed design, with macro-input, shift and capture cells apart.
    * - 8
      - A row of four banks with 30 um channels leaves 181 um west of the banks, where the 597 um histogram

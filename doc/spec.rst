@@ -467,16 +467,16 @@ TAP
 
 The TAP follows IEEE 1149.1 with a 4-bit instruction register. TDO changes on the falling edge of ``tck``.
 
-=========== ====== ====== ===================================================================
-instruction code   length data register
-=========== ====== ====== ===================================================================
-IDCODE      0001   32     0x10C4E001
-BIST_CONTROL 0010  2      bit 0 run, bit 1 port select (0 BIST port, 1 functional port)
-BIST_STATUS 0011   131    bit 0 done, bits 13:1 fail flags, then 13 first failing addresses of
-                          9 bits (macro 0 in bits 22:14, macro 12 in bits 130:122)
-TEST_MODE   0100   1      bit 0 scan mode
-BYPASS      1111   1
-=========== ====== ====== ===================================================================
+============ ====== ====== ===================================================================
+instruction  code   length data register
+============ ====== ====== ===================================================================
+IDCODE       0001   32     0x10C4E001
+BIST_CONTROL 0010   2      bit 0 run, bit 1 port select (0 BIST port, 1 functional port)
+BIST_STATUS  0011   131    bit 0 done, bits 13:1 fail flags, then 13 first failing addresses of
+                           9 bits (macro 0 in bits 22:14, macro 12 in bits 130:122)
+TEST_MODE    0100   1      bit 0 scan mode
+BYPASS       1111   1
+============ ====== ====== ===================================================================
 
 Every other code selects BYPASS. The instruction register captures 0001. BIST_CONTROL and TEST_MODE capture
 their current value and take the shifted value at Update-DR.
@@ -491,9 +491,8 @@ verify array and the field muxes sit in the corridor between the stack and the h
 macro backs are 30 um and carry a hard placement blockage. The two channels between facing pin edges in the stack
 are 100 um wide and open to placement, so that the collars and read registers of both macros fit there. A row
 whose NWell half faces a macro edge from less than 2.42 um away carries no cells over the macro's width and 3 um
-beyond each end, so that
-the PWell between the macro's own NWell and the row's keeps the 1.8 um that rule NW.b1 asks; on this floorplan
-that is the first row above candidate 1.
+beyond each end, so that the PWell between the macro's own NWell and the row's keeps the 1.8 um that rule NW.b1
+asks; on this floorplan that is the first row above candidate 1.
 
 The west edge carries the vector and seed ports, the north edge the AHB-Lite ports and the south edge the TAP
 and scan ports, each group on the edge west of the bank rows. Signals use Metal1 to Metal5. The grid uses Metal1

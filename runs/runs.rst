@@ -91,3 +91,30 @@ extracted ones after routing. DRC counts are the router's own markers; sign-off'
      - 0 router; 1 NWell marker at sign-off
      - 786,633
      - parasitics_by_corner.rst
+   * - clean checkout, setup left to the extracted ECO (commit e42c19a)
+     - sign-off
+     - -0.414 (sign-off -0.129)
+     - -0.25 (sign-off)
+     - -0.023 (sign-off -0.001, fast)
+     - 0
+     - 0 router; 2 NWell markers at sign-off
+     - 778,867
+     - incremental_eco.rst
+   * - clean checkout, incremental ECO stage (commit 42e44c0)
+     - sign-off
+     - -0.237 (sign-off +0.052)
+     - 0 (sign-off)
+     - +0.029 (sign-off +0.043, shift, fast)
+     - 0
+     - 0 router; 2 NWell markers at sign-off
+     - 779,590
+     - incremental_eco.rst
+   * - clean checkout, NWell row 3 um past the macro (commit 43675b9)
+     - sign-off
+     - -0.220 (sign-off +0.066)
+     - 0 (sign-off)
+     - +0.031 (sign-off +0.039, shift, fast)
+     - 0
+     - 0 router; 0 at sign-off
+     - 778,648
+     - incremental_eco.rst

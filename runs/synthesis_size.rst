@@ -10,7 +10,8 @@ unit                         H = 4     H = 3
 verify array                 16,310    12,814
 refit with its divider       8,828     8,828
 hypothesis generator         5,218     5,218
-memories, wrappers, collars  about 3,500
+memories, wrappers, collars  about     about
+                             3,500     3,500
 =========================== ========= =========
 
 These are unit runs with yosys and ABC at 8.47 ns on the slow library, buffers included, so they are estimates.
