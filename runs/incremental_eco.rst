@@ -209,3 +209,17 @@ test_clk insertion in shift         2.894 ns          2.840 ns          not run 
 The flow's own extraction reads setup about 0.29 ns worse than sign-off in all three runs; the cause was not
 examined. The ECO's setup repair on extraction inserts no buffers (its buffering moves fail, ``RSZ-0075
 makeBufferedNet failed``), which is why ``eco-fix`` repairs setup by sizing alone.
+
+Record
+------
+
+``signoff run signoff/gme.toml --record --out build/signoff/record -j 8`` on run 3's build, with the pending list
+above, wrote ``runs/signoff.csv``:
+
+.. code-block:: text
+
+   N/A   record       19 figures were written to runs/signoff.csv, not compared
+   OPEN  electrical   21 of 28 items passed
+   SIGNOFF OPEN gme (not signed off): 27 passed; open: electrical
+
+The CI command (``.ci/run``) passed on a fresh clone of commit 6d41510 with an empty HOME in 755 s.

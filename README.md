@@ -18,7 +18,7 @@ for a slack report (see the specification's "RTL freeze"); the outline is a die 
 `SIGNOFF FAIL`: setup and hold are met in every mode and corner (+0.066 ns setup at the slow corner, +0.039 ns hold
 in `shift` at the fast corner) and DRC is clean, so the pending rows for slack and DRC found nothing left to fail
 and were removed; two pins stay over capacitance (360.5 and 379.1 fF against 300), open in `signoff/pending`, and
-the record failed until `runs/signoff.csv` was written again from a `signoff run --record` on the same build.
+the record failed until `runs/signoff.csv` was written again by `signoff run --record` on the same build, which then read `SIGNOFF OPEN` with only the capacitance row open.
 Function, equivalence, crossings, gate simulation of every bench run, coverage, mutants, placement, macros, grid,
 routing, antennas, clocks, power, static drop and LVS pass, and so do all of the project's own checks (run with
 `make own-checks` on that build, since that `make signoff` stopped after the failing `signoff run`; the target now
