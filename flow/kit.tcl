@@ -265,7 +265,14 @@ proc add_repeaters {load_pin corners spacing prefix} {
         set net [get_nets -of_objects [get_pins $load_pin]]
         insert_buffer -buffer_cell sg13g2_buf_16 -net $net -load_pins [get_pins $load_pin] -location $point \
             -buffer_name ${prefix}_$index
-        set load_pin ${prefix}_$index/A
+        # insert_buffer appends a number to the name that it is given, so the new repeater is found as the driver
+        # of the load's net. Taking the name as given left every repeater but the one nearest the load out.
+        set drivers [get_pins -quiet -of_objects [get_nets -of_objects [get_pins $load_pin]] -filter "direction == output"]
+        set repeater [expr {[llength $drivers] == 1 ? [get_full_name [get_cells -of_objects $drivers]] : ""}]
+        if {![string match ${prefix}_${index}* $repeater]} {
+            error "flow: no repeater ${prefix}_$index ahead of $load_pin (driver '$repeater')"
+        }
+        set load_pin $repeater/A
     }
     return $count
 }
