@@ -102,7 +102,7 @@ The sign-off verdict of that run was::
    * - hold cells, share of cell area
      - 1.71%
      - 1.53%
-     - +0.009 (``shift``, fast)CELLS
+     - 1.53%
    * - largest insertion delay, ``test_clk`` in ``shift`` (ns)
      - 2.941
      - 3.455
