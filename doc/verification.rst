@@ -179,3 +179,56 @@ the final database, and ``make own-checks-fails`` shows each of them failing on 
    * - ``mbist-netlist``
      - memory BIST through the TAP on the netlist in Icarus, on both ports, with and without a planted fault,
        with the run length and the accesses of every macro counted
+
+Chain definition replay
+~~~~~~~~~~~~~~~~~~~~~~~
+
+``make scan-shift`` takes only the chain lengths. ``make chain-replay`` checks the instance order of the hand-off
+definition, ``build/views/gme_scan_chains.txt``, which is described in the integration notes under Scan chain
+definition. It replays that file on the netlist that the other simulations read,
+``build/checks/gme_final/gme.v``, in a four-state Icarus simulation. Run ``make views`` (or
+``make chain-definition``) first, because the target does not write the definition.
+
+A generator reads every line of the definition and writes one comparison for each listed element, with a
+reference to the element's output under its flat netlist name. The testbench follows set-up steps 1 to 6 of the
+definition with the TAP code, register length, scan mode bit, clock period, input window and held ports that the
+file gives. It then shifts 14 passes. Each pass stops with ``test_clk`` low after as many cycles as the longest
+chain has flops, and every listed element and every ``scan_out`` is compared with the bit that must be there. Pass
+0 shifts a pseudo-random stream that a 16-bit LFSR seeded from the chain number gives. Each later pass inverts that
+stream wherever one bit of the element's code (chain number and position) is set, so that no two elements see the
+same sequence of bits and an exchange of any two names fails, neighbours included. When the lengths differ by one
+flop, the shorter chains shift one cycle more than their length, and their first bit leaves at ``scan_out``.
+
+A lockup latch is compared with the bit of the flop before it, with its own inversion count. The latch is
+transparent while ``test_clk`` is low, so at each stop it must pass that flop's bit on. The replay models only
+flops on the rising edge and latches transparent while ``test_clk`` is low, and it fails a definition that lists
+any other kind. The check also fails on a line that the generator cannot read (before the build), on an instance
+that the netlist does not have (the Icarus build stops), and on an unknown state, which counts as a mismatch.
+
+``make chain-replay-fails`` edits three copies of the definition in chain 3 and expects each to fail. The replay
+was run on the clean ``make signoff`` of commit 1c87843, each target taking about 3 minutes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 32 18 18 32
+
+   * - definition
+     - elements compared
+     - bits compared
+     - result
+   * - as handed off (5,488 flops, 1 lockup latch)
+     - 5,489
+     - 77,070
+     - no mismatch, ``chain_replay: PASS``
+   * - flops 100 and 101 exchanged
+     - 5,489
+     - 77,070
+     - both named, 26 bits wrong, ``chain_replay: FAIL``
+   * - cell field of flop 100 removed
+     - none
+     - none
+     - the generator stops at the line, ``chain_replay: FAIL``
+   * - flop 100 renamed to a name that the netlist does not have
+     - none
+     - none
+     - the Icarus build stops at the reference, ``chain_replay: FAIL``

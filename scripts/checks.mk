@@ -19,6 +19,7 @@ SRAM_MODELS := $(SRAM_VERILOG)/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
     $(foreach size,512x32 256x48 256x32 256x64,$(SRAM_VERILOG)/RM_IHPSG13_1P_$(size)_c2_bm_bist.v)
 
 .PHONY: own-checks own-checks-fails scan-chains scan-chains-fails chain-definition-fails power-modes power-modes-fails scan-shift scan-shift-fails reset-x reset-x-fails \
+    chain-replay chain-replay-fails \
     insertion-delay insertion-delay-fails hold-buffers hold-buffers-fails power-runs power-runs-fails
 
 # Keep the netlists, definitions and simulations between runs
@@ -147,6 +148,87 @@ reset-x-fails: $(CHECK_DIR)/fault_reset/reset_x.vvp
 	else \
 	    echo "reset-x-fails: the simulation failed the register without reset, as it must"; \
 	fi
+
+# Chain definition replay
+# The replay reads the hand-off definition, not the one that scan-chains writes, and fails at the generator on a
+# line that it cannot read and at the build on an instance that the netlist does not have.
+CHAIN_REPLAY_MODELS := $(STDCELL_VERILOG)/sg13g2_udp.v $(CHECKS)/models/sg13g2_stdcell_delayed.v $(SRAM_MODELS)
+CHAIN_REPLAY_INPUTS := $(CHECK_DIR)/gme.v $(CHECKS)/models/sg13g2_stdcell_delayed.v scripts/sim/chain_replay.py \
+    scripts/sim/chain_replay_tb.sv
+
+# $(call run_chain_replay,DEFINITION,FOLDER)
+define run_chain_replay
+	mkdir -p $(2); \
+	rm -f $(2)/chain_replay.vvp $(2)/chain_replay.log; \
+	if ! python3 scripts/sim/chain_replay.py $(1) $(2)/chain_replay_elements.svh > $(2)/generate.log 2>&1; then \
+	    grep "^chain_replay:" $(2)/generate.log | grep -v reading || tail -n 20 $(2)/generate.log; \
+	    echo "chain_replay: FAIL"; false; \
+	elif ! iverilog -g2012 -DFUNCTIONAL -I $(2) -s chain_replay_tb -o $(2)/chain_replay.vvp $(CHAIN_REPLAY_MODELS) \
+	        $(CHECK_DIR)/gme.v scripts/sim/chain_replay_tb.sv > $(2)/build.log 2>&1; then \
+	    grep -v "sorry: ifnone" $(2)/build.log | tail -n 20; \
+	    echo "chain_replay: FAIL the simulation did not build, log in $(2)/build.log"; false; \
+	else \
+	    grep "^chain_replay:" $(2)/generate.log | grep -v "reading\|wrote"; \
+	    timeout 900 vvp -n $(2)/chain_replay.vvp > $(2)/chain_replay.log 2>&1; \
+	    grep "^chain_replay:" $(2)/chain_replay.log | grep -v "pass [0-9]* of"; \
+	    if tail -n 3 $(2)/chain_replay.log | grep -q "^chain_replay: PASS"; then \
+	        true; \
+	    else \
+	        grep -q "^chain_replay: FAIL" $(2)/chain_replay.log || echo "chain_replay: FAIL the simulation gave no verdict"; \
+	        false; \
+	    fi; \
+	fi
+endef
+
+# $(call edit_definition,EDIT,DEFINITION,OUTPUT)
+# Swap the instances of flops 100 and 101 of chain 3, drop the cell of flop 100, or rename flop 100.
+define edit_definition
+	awk -v edit=$(1) -v chain=3 -v first=100 -v second=101 ' \
+	    $$1 == "chain" {current = $$2} \
+	    {line[NR] = $$0} \
+	    current == chain && $$1 == "flop" && $$2 == first {a = NR; name_a = $$3} \
+	    current == chain && $$1 == "flop" && $$2 == second {b = NR; name_b = $$3} \
+	    END { \
+	        if (!a || !b) exit 1; \
+	        for (i = 1; i <= NR; i++) { \
+	            $$0 = line[i]; \
+	            if (edit == "swap" && i == a) $$3 = name_b; \
+	            if (edit == "swap" && i == b) $$3 = name_a; \
+	            if (edit == "drop" && i == a) $$0 = $$1 " " $$2 " " $$3 " " $$5 " " $$6 " " $$7; \
+	            if (edit == "rename" && i == a) $$3 = $$3 "_missing"; \
+	            print; \
+	        } \
+	    }' $(2) > $(3)
+endef
+
+chain-replay: $(CHAIN_REPLAY_INPUTS)
+	@$(call run_chain_replay,$(VIEWS)/gme_scan_chains.txt,$(CHECK_DIR)/chain_replay)
+
+chain-replay-fails: $(CHAIN_REPLAY_INPUTS)
+	@mkdir -p $(CHECK_DIR)/chain_replay_fails
+	@for edit in swap drop rename; do \
+	    $(call edit_definition,$$edit,$(VIEWS)/gme_scan_chains.txt,$(CHECK_DIR)/chain_replay_fails/$$edit.txt) \
+	        || { echo "chain-replay-fails: cannot write the $$edit copy of $(VIEWS)/gme_scan_chains.txt"; exit 1; }; \
+	done
+	@folder=$(CHECK_DIR)/chain_replay_fails/swap; \
+	if $(call run_chain_replay,$(CHECK_DIR)/chain_replay_fails/swap.txt,$$folder); then \
+	    echo "chain-replay-fails: the replay passed two swapped flops"; exit 1; \
+	elif [ "$$(grep -c "^chain_replay: chain 3 position 10[01] flop" $$folder/chain_replay.log)" != 2 ]; then \
+	    echo "chain-replay-fails: the replay failed, but not on the two swapped flops"; exit 1; \
+	fi
+	@folder=$(CHECK_DIR)/chain_replay_fails/drop; \
+	if $(call run_chain_replay,$(CHECK_DIR)/chain_replay_fails/drop.txt,$$folder); then \
+	    echo "chain-replay-fails: the replay passed a flop record without its cell"; exit 1; \
+	elif ! grep -q "^chain_replay: FAIL .*flop has 5 fields" $$folder/generate.log; then \
+	    echo "chain-replay-fails: the replay failed, but not on the short flop record"; exit 1; \
+	fi
+	@folder=$(CHECK_DIR)/chain_replay_fails/rename; \
+	if $(call run_chain_replay,$(CHECK_DIR)/chain_replay_fails/rename.txt,$$folder); then \
+	    echo "chain-replay-fails: the replay passed an instance that the netlist does not have"; exit 1; \
+	elif ! grep -q "_missing" $$folder/build.log; then \
+	    echo "chain-replay-fails: the replay failed, but not on the missing instance"; exit 1; \
+	fi
+	@echo "chain-replay-fails: the replay failed the swapped flops, the short record and the missing instance, as it must"
 
 # Clock insertion delay, every mode at the slow corner
 # $(call run_insertion_delay,DATABASE,FOLDER,MODES)
