@@ -100,8 +100,8 @@ eco: route
 eco-fix: eco
 	$(call stage,eco-fix,flow/eco_fix.tcl $(KIT) $(SDC) $(BUILD)/gme_eco.odb $(BUILD)/gme_eco_end_slow.spef $(BUILD)/gme_eco_end_fast.spef,$(BUILD)/gme_fix1.odb,env FIX_INPUT=gme_eco FIX_OUTPUT=gme_fix1 FIX_LAST=0 openroad -exit flow/eco_fix.tcl)
 	@grep -E "^eco_fix:|^worst slack" $(LOGS)/eco-fix.log | tail -n 10
-	$(call stage,eco-fix-last,flow/eco_fix.tcl $(KIT) $(SDC) $(BUILD)/gme_fix1.odb $(BUILD)/gme_fix1_end_slow.spef $(BUILD)/gme_fix1_end_fast.spef,$(BUILD)/gme_fix.odb,env FIX_INPUT=gme_fix1 FIX_OUTPUT=gme_fix FIX_LAST=1 openroad -exit flow/eco_fix.tcl)
-	@grep -E "^eco_fix:|^worst slack" $(LOGS)/eco-fix-last.log | tail -n 10
+	$(call stage,eco-fix-last,flow/eco_fix.tcl flow/eco_fix_rounds.sh $(KIT) $(SDC) $(BUILD)/gme_fix1.odb $(BUILD)/gme_fix1_end_slow.spef $(BUILD)/gme_fix1_end_fast.spef,$(BUILD)/gme_fix.odb,sh flow/eco_fix_rounds.sh)
+	@grep -E "^eco_fix_rounds:|^eco_fix: [0-9]|^eco_fix: setup" $(LOGS)/eco-fix-last.log | tail -n 12
 
 # Time a routed or clocked stage in every mode: make timing-route, timing-cts
 timing-cts timing-route timing-eco timing-final: timing-%: %

@@ -2,8 +2,9 @@
 # The ECO stage routes every signal net again, which moves every wire. This stage times the ECO's database on its
 # extracted parasitics, repairs what still misses, and reroutes only the nets on cells that were added, removed,
 # resized or moved or whose pins changed nets, so that the rest of the wiring, and the timing read from it, stays.
-# It runs twice: the second pass judges the first pass's own final routes, and fails if a pin is still over a slew
-# or capacitance limit at its end.
+# It runs twice: the second pass judges the first pass's own final routes. The second pass runs again, up to three
+# rounds in all (flow/eco_fix_rounds.sh), while a pin is over a slew or capacitance limit or setup or hold is missed
+# on its own final routes, and the stage fails if a pin is still over a limit after the third.
 
 source flow/kit.tcl
 set input $::env(FIX_INPUT)
@@ -36,8 +37,10 @@ lift_case_analysis {scan_mode 0 scan_en 0}
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 hold_case_analysis {scan_mode 0 scan_en 0}
 
-# Proc to report the pass's result, and to stop the last pass on a pin over its limit
+# Proc to report the pass's result, and to ask for another round of the last pass
 # Fanout is reported but not judged here: the timer counts antenna diodes as loads, and sign-off sets them aside.
+# A round of the last pass ends with exit code 2 when a pin is over a slew or capacitance limit and 3 when only
+# setup or hold is missed, and flow/eco_fix_rounds.sh decides whether to run another.
 proc report_final_electrical {last_pass} {
     puts "eco_fix: after"
     report_worst_slack -max -digits 3
@@ -50,8 +53,16 @@ proc report_final_electrical {last_pass} {
         puts "eco_fix: over [lindex $entry 0] limit: [lindex $entry 1] [lindex $entry 3] against [lindex $entry 2]"
     }
     puts "eco_fix: [llength $over] pins over a slew or capacitance limit"
+    set setup [sta::worst_slack_cmd max]
+    set hold [sta::worst_slack_cmd min]
+    puts [format "eco_fix: setup %.3f ns, hold %.3f ns" [sta::time_sta_ui $setup] [sta::time_sta_ui $hold]]
     if {$last_pass && [llength $over]} {
-        error "eco_fix: [llength $over] pins still over a slew or capacitance limit after the last pass"
+        puts "eco_fix: [llength $over] pins over a slew or capacitance limit after this round"
+        exit 2
+    }
+    if {$last_pass && ($setup < 0.0 || $hold < 0.0)} {
+        puts "eco_fix: setup or hold missed after this round"
+        exit 3
     }
 }
 
