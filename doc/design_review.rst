@@ -153,8 +153,9 @@ Second review
 Findings from the sign-off runs
 -------------------------------
 
-These cases were found by reading the logs and reports of a clean ``make signoff`` (commit 43675b9), not by a
-review of the plan. Each row names the run that covers the fix.
+These cases were found by reading the logs and reports of clean ``make signoff`` runs, not by a review of the
+plan: rows 17 to 21 in the run of commit 43675b9, rows 22 to 25 in the runs of commits 1c87843, b6e0102, 7287ca8
+and f563cae. Each row names the run that covers the fix.
 
 .. list-table::
    :header-rows: 1
@@ -205,3 +206,33 @@ review of the plan. Each row names the run that covers the fix.
        670 cells more). The RTL is unchanged.
      - ``make synth`` and the run of commit 1850e31 (runs/closure.rst), in which the divider is no longer near
        the worst path.
+   * - 22
+     - The tree builder's second-level clusters ignore the macros, so three cluster buffers drove leaf buffers on
+       the far side of a memory. The routed nets went around it (385 fF), and ``test_clk`` reached 3.455 ns in
+       ``shift`` against the 3.0 ns target.
+     - serious
+     - The tree stage moves each leaf buffer whose cluster buffer lies across a macro to the nearest cluster
+       buffer of the same tree on its own side, with load to spare.
+     - Own insertion check in the run of commit 7287ca8 (2.984 ns) and in the run of commit 2450c2a
+       (runs/closure.rst).
+   * - 23
+     - The last incremental ECO pass ran repair_design, which estimates new nets from placement. It split a
+       routed net by a single-strength buffer whose new net spanned 700 um and read 326 fF against 300.
+     - moderate
+     - The last pass leaves repair_design out and buffers only the nets that its extraction shows near a limit.
+     - ``eco-fix-last`` stage log of the run of commit 7287ca8 (runs/closure.rst).
+   * - 24
+     - ``add_repeaters`` placed only the repeater nearest the load of each planned string, because
+       ``insert_buffer`` appends a number to the name that it is given. The port's strength-4 input buffer then
+       drove 324 fF of scan clock wire, and the scan clock reached the core mux 0.63 ns after ``core_clk``.
+     - serious
+     - The proc takes each new repeater as the driver of the load's net, and stops the tree stage if it is
+       missing.
+     - Tree stage log and own insertion check of the run of commit 2450c2a (runs/closure.rst).
+   * - 25
+     - The last ECO pass's reroute can carry nets that it did not change over a limit: three nets at histogram 0's
+       pins came back three to four times longer (103 fF on a delay cell, 1.01 ns slew against 0.60).
+     - serious
+     - The last pass runs in up to three rounds, each on the previous round's own extraction, while a pin is over
+       a limit or setup or hold is missed, and the stage fails if a pin is still over after the third.
+     - ``eco-fix-last`` stage log of the run of commit 2450c2a (runs/closure.rst).

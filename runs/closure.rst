@@ -211,6 +211,109 @@ run's power. The tree fix clears the detours, but the scan clock's late arrival 
 the target. This trial is not a clean ``make signoff``: the other own checks and the views were not run on it, so
 the miss stays in ``signoff/pending`` until a clean run of both changes passes.
 
+Clean run of the tree fix
+-------------------------
+
+The clean ``make signoff`` of commit 7287ca8, which carries the tree fix and the last pass without repair_design,
+repeated the trial above exactly: the same figures at every stage, and at the end::
+
+    SIGNOFF PASS gme: 28 passed; not applicable: lock, frozen, rebuilt, levels, faults, record
+    insertion_delay: PASS shift    test_clk 2.984 ns at u_memories.u_field0_bank3.read_data[0]$_DFFE_PN0P_/CLK, limit 3.0
+    own-checks: PASS
+
+Setup was +0.021 ns at the slow corner and hold +0.040 ns (``shift``, fast). That closed the insertion miss, and
+its row left ``signoff/pending``. The 16 ps left on ``test_clk`` came from a fault in the flow, found by reading
+the scan clock's path stage by stage on that database.
+
+Scan clock repeaters
+--------------------
+
+The path from the ``test_clk`` pin to the core clock mux on the database of that run, at the slow corner::
+
+    0.143 ^ scan_clock_port21803/X (sg13g2_buf_16)
+    0.571 ^ input21005/X (sg13g2_buf_4)          324 fF, 0.523 ns slew
+    0.971 ^ scan_clock_core_321804/X (sg13g2_buf_16)
+    0.982 ^ u_core_clock_mux.u_cell/A1 (sg13g2_mux2_2)
+
+``core_clk`` reaches the other input of the mux at 0.348 ns. The strength-4 buffer that placement put on the port
+drove the whole way to the last repeater, because the other two repeaters of the path were never placed. The tree
+stage's log said so only in warnings::
+
+    [WARNING STA-0363] pin 'scan_clock_core_3/A' not found.
+    [WARNING RSZ-3015] insertBufferBeforeLoads: no loads specified
+
+``insert_buffer`` appends a number to the name that it is given, and ``add_repeaters`` (``flow/kit.tcl``) looked
+for the next load pin under the bare name. Every string of repeaters in the tree stage lost all but the repeater
+nearest its load: the scan clock to both muxes, ``core_clk`` to its mux, and the macro clock gates. Commit
+f563cae takes the new repeater as the driver of the load's net and stops the stage if none is there. On the stitch
+database of commit b6e0102, the tree stage's own estimates moved as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 24 24
+
+   * - figure (placement estimate, slow corner)
+     - before
+     - after
+   * - ``test_clk`` to the latest register in ``shift`` (ns)
+     - 2.953
+     - 2.690
+   * - mean latency of the core tree on ``test_clk`` (ns)
+     - 2.793
+     - 2.530
+   * - pin-edge registers of the memories on ``core_clk`` (ns)
+     - 1.960 to 2.041
+     - 2.040 to 2.121
+   * - lead of the macro clocks on their pin-edge registers (ns)
+     - 0.388 to 0.590
+     - 0.320 to 0.613
+
+Rounds of the last ECO pass
+---------------------------
+
+The clean ``make signoff`` of commit f563cae routed and repaired the design (route -1.368 ns, ECO -0.273 ns, first
+incremental pass -0.182 ns with no pin over a limit), and then stopped in the last pass::
+
+    eco_fix: over slew limit: u_memories.u_histogram0.g_macro.u_macro/A_DIN[4] 1.0071 against 0.5952
+    eco_fix: over slew limit: u_memories.u_histogram0.g_macro.u_macro/A_DIN[5] 0.8234 against 0.5952
+    eco_fix: over capacitance limit: u_memories.u_histogram0.g_macro.u_macro/A_DOUT[7] 0.0840 against 0.0640
+    Error: eco_fix.tcl, 247 eco_fix: 3 pins still over a slew or capacitance limit after the last pass
+
+The pass had dropped the wires of 238 nets on 7 changed cells. Three nets between the cells west of histogram 0 and
+the memory's pins came back three to four times longer: the net from the delay cell ``hold21747`` to ``A_DIN[4]``
+went from 146 to 519 um of wire and from 26 to 103 fF, and setup went from -0.182 to -0.271 ns. Commit 2450c2a
+runs the last pass in rounds (``flow/eco_fix_rounds.sh``), each on the previous round's own extraction, while a pin
+is over a limit or setup or hold is missed, and fails the stage if a pin is still over after the third round. On
+that run's first-pass database the rounds read:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 28 20 18 18
+
+   * - round
+     - nets buffered, cells changed
+     - pins over a limit
+     - setup (ns)
+     - hold (ns)
+   * - 1
+     - 1, 7
+     - 3
+     - -0.271
+     - +0.040
+   * - 2
+     - 5, 22
+     - 1 (``A_DIN[7]``, 0.97 ns)
+     - +0.046
+     - +0.036
+   * - 3
+     - 1, 3
+     - 0
+     - +0.046
+     - +0.036
+
+The reroute itself was not changed: it still plans new guides for the dropped nets with a full global route,
+and the corner west of histogram 0 is where it detoured in both rounds that missed.
+
 Not run
 -------
 

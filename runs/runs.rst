@@ -181,3 +181,30 @@ extracted ones after routing. DRC counts are the router's own markers; sign-off'
      - 0 at sign-off
      - 776,890
      - closure.rst
+   * - clean checkout, tree fix and last pass without repair_design (commit 7287ca8)
+     - sign-off
+     - +0.021 (sign-off +0.021)
+     - 0 (sign-off)
+     - +0.050 (sign-off +0.040, shift, fast)
+     - 0
+     - 0 router; 0 at sign-off
+     - 776,890
+     - closure.rst
+   * - clean checkout, every planned repeater in the tree stage (commit f563cae)
+     - last incremental ECO pass, stopped on 3 pins over a limit
+     - -0.271
+     - n/a
+     - +0.040
+     - 0
+     - n/a
+     - n/a
+     - closure.rst
+   * - trial, three rounds of the last pass on the first-pass database of commit f563cae
+     - last incremental ECO pass
+     - +0.046
+     - n/a
+     - +0.036
+     - 0
+     - n/a
+     - n/a
+     - closure.rst
