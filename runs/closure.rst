@@ -314,6 +314,17 @@ that run's first-pass database the rounds read:
 The reroute itself was not changed: it still plans new guides for the dropped nets with a full global route,
 and the corner west of histogram 0 is where it detoured in both rounds that missed.
 
+That database, finished by hand to GDS (``flow/final.tcl`` at 4 threads and the stream-out) and judged by
+``signoff run signoff/gme.toml`` with ``-D flow`` pointing at it, passed every check, and the own insertion check
+on its final database passed with 176 ps to spare::
+
+    SIGNOFF PASS gme: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    insertion_delay: PASS shift    test_clk 2.824 ns at u_memories.u_field0_bank3.read_data[21]$_DFFE_PN0P_/CLK, limit 3.0
+    insertion_delay: PASS func     core_clk 2.542 ns at u_memories.u_field0_bank3.read_data[21]$_DFFE_PN0P_/CLK, limit 3.0
+
+Setup was +0.046 ns at the slow corner and hold +0.036 ns (``func``, fast). ``core_clk`` reaches its registers
+0.17 ns later than in the run of commit 7287ca8, through the repeater that its path now has.
+
 Not run
 -------
 

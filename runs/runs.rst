@@ -208,3 +208,12 @@ extracted ones after routing. DRC counts are the router's own markers; sign-off'
      - n/a
      - n/a
      - closure.rst
+   * - trial, the same database finished by hand to GDS and sign-off
+     - sign-off
+     - +0.046 (sign-off)
+     - 0 (sign-off)
+     - +0.036 (sign-off, func, fast)
+     - 0
+     - 0 at sign-off
+     - 777,146
+     - closure.rst
