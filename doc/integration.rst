@@ -5,15 +5,14 @@ Roanoke-GME (``gme``) is a hard block in IHP SG13G2 that estimates one global mo
 broadcast standards converter. You place it beside the local search, which drives its west edge, with the
 AHB-Lite fabric to the north and the tester channels to the south. What is seen at the ports and registers is
 specified in the Roanoke-GME interface, and the function in the Roanoke-GME specification. Figures are from the
-release run, the clean ``make signoff`` of commit 1c87843 (release 1.0), and from the project's own checks and
+release run, the clean ``make signoff`` of commit 2450c2a (release 1.1), and from the project's own checks and
 hand-off scripts run on the build of that run.
 
-The block is not signed off. The release run ended ``SIGNOFF PASS``: setup and hold are met in every mode at the
-slow and fast corners, with a worst setup slack of +0.017 ns at the slow corner and a worst hold slack of +0.009 ns
-in ``shift`` at the fast corner, DRC and LVS are clean and no pin is over a slew, capacitance or fanout limit. One
-target of the specification is missed: the clock insertion delay of ``test_clk`` in ``shift`` reaches 3.455 ns
-against 3.0 ns at 33 registers next to the hypothesis memory, field 0 bank 3 and histogram 0, so the project's own
-insertion-delay check fails.
+The block is signed off. The release run ended ``SIGNOFF PASS`` and every own check of the project passed. Setup
+and hold are met in every mode at the slow and fast corners, with a worst setup slack of +0.046 ns at the slow
+corner and a worst hold slack of +0.036 ns at the fast corner. DRC and LVS are clean and no pin is over a slew,
+capacitance or fanout limit. The clock insertion delay of ``test_clk`` in ``shift``, which release 1.0 missed at
+3.455 ns, reaches 2.824 ns against the specification's 3.0 ns.
 
 Outline
 -------
@@ -147,23 +146,22 @@ multiplexer             input 0      input 1      select                drives
 their test enable.
 
 The mean arrival is the clock latency that the port budgets count from, as the sign-off timing of the release run,
-the clean ``make signoff`` of commit 1c87843, gives it. The insertion delay is the range over every register and
-macro clock pin, measured by ``make insertion-delay`` on the build of that run. Its lower figure is the earliest
-rising edge at a pin that captures on it, and its upper figure is the one that the check holds to the
-specification's 3.0 ns, the later of the two edges.
+the clean ``make signoff`` of commit 2450c2a, gives it. The insertion delay is the range over every register and
+macro clock pin, read by ``make insertion-delay`` on the build of that run. Its lower figure is the earliest rising edge at a pin that captures on it, and its upper
+figure is the one that the check holds to the specification's 3.0 ns, the later of the two edges.
 
 ============ ======== ======================= ======================= ==============================
 clock        mode     mean arrival, slow      mean arrival, fast      insertion delay, slow
 ============ ======== ======================= ======================= ==============================
-``core_clk`` func     1.815 ns                0.804 ns                1.104 to 2.762 ns
-``hclk``     func     0.894 ns                0.378 ns                0.837 to 1.008 ns
-``tck``      func     0.487 ns                0.217 ns                0.448 to 0.530 ns
-``test_clk`` shift    2.489 ns                1.047 ns                1.744 to 3.455 ns
+``core_clk`` func     1.991 ns                0.886 ns                1.303 to 2.542 ns
+``hclk``     func     0.904 ns                0.383 ns                0.846 to 1.017 ns
+``tck``      func     0.486 ns                0.216 ns                0.447 to 0.529 ns
+``test_clk`` shift    2.290 ns                0.993 ns                1.585 to 2.824 ns
 ============ ======== ======================= ======================= ==============================
 
-The insertion delay of ``test_clk`` in ``shift`` reaches 3.455 ns against the specification's 3.0 ns target. This
-is a listed miss of the release, and the other three clocks are within the target. Setup and hold in ``shift`` are
-met with this tree at both corners, so the scan timing given under Scan stands.
+Every clock is within the specification's 3.0 ns target. The latest is ``test_clk`` in ``shift`` at 2.824 ns, which
+was 3.455 ns in release 1.0. Setup and hold in ``shift`` are met with this tree at both corners, so the scan timing
+given under Scan stands.
 
 The slow corner is 1.08 V and 125 C, the fast corner 1.32 V and -40 C.
 
@@ -205,35 +203,35 @@ the full height of the die. Three straps of each rail end in a tap at the north 
 six taps per rail. Every tap is a TopMetal1 pin of 10 x 10 um, at y = 1,464.20 to 1,474.20 um on the north edge
 and y = 0 to 10.00 um on the south edge.
 
-The table gives the current through each tap in every mode, on the build of the release run, the clean
-``make signoff`` of commit 1c87843. The ``mbist`` currents are those of the solution of the sign-off ``ir`` check,
-at the power of the parallel BIST run (93.8 mW at 1.2 V, 78.2 mA per rail). The ``func`` and ``shift`` currents
-come from ``make power-modes`` on the same build, at the power of the sustained workload (51.4 mW, 42.9 mA per
-rail) and of scan shift (23.5 mW, 19.6 mA per rail). At 1.25 times the power of the parallel BIST run, where the
+The table gives the current through each tap in every mode for the release run, the clean ``make signoff`` of
+commit 2450c2a. The currents were read by ``make power-modes`` on the build of that run. The ``mbist`` currents are those of the solution of the sign-off
+``ir`` check, at the power of the parallel BIST run (93.8 mW at 1.2 V, 78.2 mA per rail). The ``func`` and
+``shift`` currents come from the same target, at the power of the sustained workload (51.4 mW, 42.8 mA per rail)
+and of scan shift (23.5 mW, 19.6 mA per rail). At 1.25 times the power of the parallel BIST run, where the
 block's limit is set, the ``mbist`` currents are a quarter higher, up to 19.6 mA at the north ``VSS`` tap at
 x = 1,679.02 um.
 
 ========= ====================== ====== ========== ========== ==========
 rail      x of the tap (um)      edge   ``mbist``  ``func``   ``shift``
 ========= ====================== ====== ========== ========== ==========
-``VSS``   318.22 to 328.22       north  13.18 mA   7.05 mA    3.33 mA
-``VSS``   318.22 to 328.22       south  12.19 mA   6.36 mA    3.01 mA
-``VDD``   356.02 to 366.02       north  13.45 mA   7.21 mA    3.40 mA
-``VDD``   356.02 to 366.02       south  12.80 mA   6.76 mA    3.19 mA
-``VSS``   998.62 to 1,008.62     north  15.30 mA   8.92 mA    4.11 mA
-``VSS``   998.62 to 1,008.62     south  11.74 mA   6.65 mA    3.00 mA
-``VDD``   1,036.42 to 1,046.42   north  12.72 mA   7.17 mA    3.30 mA
-``VDD``   1,036.42 to 1,046.42   south  12.61 mA   7.24 mA    3.29 mA
-``VSS``   1,679.02 to 1,689.02   north  15.71 mA   8.54 mA    3.85 mA
-``VSS``   1,679.02 to 1,689.02   south  10.09 mA   5.34 mA    2.30 mA
-``VDD``   1,716.82 to 1,726.82   north  14.49 mA   7.75 mA    3.48 mA
-``VDD``   1,716.82 to 1,726.82   south  12.13 mA   6.73 mA    2.95 mA
+``VSS``   318.22 to 328.22       north  13.17 mA   7.04 mA    3.33 mA
+``VSS``   318.22 to 328.22       south  12.18 mA   6.36 mA    3.01 mA
+``VDD``   356.02 to 366.02       north  13.44 mA   7.20 mA    3.40 mA
+``VDD``   356.02 to 366.02       south  12.79 mA   6.75 mA    3.19 mA
+``VSS``   998.62 to 1,008.62     north  15.29 mA   8.91 mA    4.11 mA
+``VSS``   998.62 to 1,008.62     south  11.75 mA   6.65 mA    3.00 mA
+``VDD``   1,036.42 to 1,046.42   north  12.72 mA   7.17 mA    3.29 mA
+``VDD``   1,036.42 to 1,046.42   south  12.61 mA   7.24 mA    3.28 mA
+``VSS``   1,679.02 to 1,689.02   north  15.70 mA   8.52 mA    3.84 mA
+``VSS``   1,679.02 to 1,689.02   south  10.12 mA   5.35 mA    2.31 mA
+``VDD``   1,716.82 to 1,726.82   north  14.48 mA   7.73 mA    3.48 mA
+``VDD``   1,716.82 to 1,726.82   south  12.15 mA   6.73 mA    2.96 mA
 ========= ====================== ====== ========== ========== ==========
 
 The power figures are estimates. They are taken at the typical corner (1.2 V, 25 C) with the kit's typical SRAM
 model, from the switching activity of a simulation without cell delays, which leaves glitch power out. The macros
 take 40.5 mW of the parallel BIST run's 93.8 mW, against 2.7 mW of the sustained workload's. The sustained workload
-measured 51.4 mW in ``make power-runs`` on the same build as well.
+measured 51.4 mW in ``make power-runs`` on that build as well.
 
 Static drop
 ~~~~~~~~~~~
@@ -244,16 +242,15 @@ power, measured from its taps. Your grid's drop up to the taps adds to the block
 (19.2 mV at 1.2 V) per rail for the block when you divide the chip's budget. The block's figures assume all six
 taps of a rail at one voltage, so feed them from the same grid.
 
-The table gives the worst drop over each rail's instance terminals on the build of the release run, from the same
-runs as the tap currents. At 1.25 times the power of the parallel BIST run, the worst rail is ``VSS`` at 6.29 mV
-(0.52%).
+The table gives the worst drop over each rail's instance terminals for the release run, from the same runs as the
+tap currents. At 1.25 times the power of the parallel BIST run, the worst rail is ``VSS`` at 6.27 mV (0.52%).
 
 ================================ ============ ====================== ======================
 run                              power        ``VDD`` drop           ``VSS`` drop
 ================================ ============ ====================== ======================
-parallel BIST run (``mbist``)    93.8 mW      4.66 mV (0.39%)        5.03 mV (0.42%)
-sustained workload (``func``)    51.4 mW      3.06 mV (0.26%)        3.14 mV (0.26%)
-scan shift (``shift``)           23.5 mW      1.39 mV (0.12%)        1.43 mV (0.12%)
+parallel BIST run (``mbist``)    93.8 mW      4.65 mV (0.39%)        5.02 mV (0.42%)
+sustained workload (``func``)    51.4 mW      3.06 mV (0.25%)        3.13 mV (0.26%)
+scan shift (``shift``)           23.5 mW      1.43 mV (0.12%)        1.43 mV (0.12%)
 limit at the heavier run's power              1.6%                   1.6%
 ================================ ============ ====================== ======================
 
@@ -307,8 +304,9 @@ Scan
 All 5,488 flip-flops of the core and fabric domains are on 16 chains of 343 flip-flops each, from ``scan_in[n]`` to
 ``scan_out[n]``. The TAP controller, its instruction register and TEST_MODE are not on the chains, so they keep scan
 mode through shift. The chains were traced by ``make scan-chains`` on the build of the release run, the clean
-``make signoff`` of commit 1c87843, and ``make scan-shift`` shifted 1,843 cycles through all of them on the final
-netlist and compared 1,484 bits of each chain with what went in.
+``make signoff`` of commit 2450c2a, and ``make scan-shift`` shifted 1,843 cycles through all of them on that build's
+final netlist and compared 1,484 bits of each chain with
+what went in.
 
 =========== ======== ================================ ===================================================
 chains      length   clock trees                      lockup latches
@@ -451,10 +449,10 @@ m  instance                            macro           fail bit  address bits
 12 ``u_memories.u_hypothesis``         256 x 64        13        122 to 130
 == =================================== =============== ========= ================
 
-The sign-off gate simulation of the release run, the clean ``make signoff`` of commit 1c87843, passed the ``mbist``
+The sign-off gate simulation of the release run, the clean ``make signoff`` of commit 2450c2a, passed the ``mbist``
 run and a run with a fault planted in ``u_field1_bank2`` at address 421, on both netlists and from four start
-states each. ``make mbist-netlist`` on the final netlist of that run counted 5,127 core cycles from the run bit to
-done on both ports, and the planted fault failed ``u_field1_bank2`` alone, with 421 as its first failing address.
+states each. ``make mbist-netlist``, among the own checks of that run, counted 5,127 core cycles from the run bit to done on both ports, and the planted fault failed
+``u_field1_bank2`` alone, with 421 as its first failing address.
 
 Hand-off views
 --------------
@@ -505,8 +503,8 @@ into every arc and your driver would then be counted twice. On the build of the 
      - ``gme_slow.spef``, ``gme_fast.spef``
      - ``flow/views_spef.tcl`` extracts once with the kit's rules and sets the capacitance unit to 1.12 pF
        (slow) and 0.88 pF (fast).
-     - On the release run's build both files match the sign-off extraction line for line apart from the date
-       (compared with ``diff``).
+     - On the build of release 1.0 (commit 1c87843) both files matched the sign-off extraction line for line apart
+       from the date (compared with ``diff``). The comparison was not repeated for release 1.1.
      - ``make views`` does not repeat that comparison. No typical-corner SPEF is written.
    * - Liberty
      - ``gme_MODE_CORNER.lib`` for ``func``, ``shift`` and ``mbist`` at ``slow`` and ``fast``

@@ -206,7 +206,8 @@ any other kind. The check also fails on a line that the generator cannot read (b
 that the netlist does not have (the Icarus build stops), and on an unknown state, which counts as a mismatch.
 
 ``make chain-replay-fails`` edits three copies of the definition in chain 3 and expects each to fail. The replay
-was run on the clean ``make signoff`` of commit 1c87843, each target taking about 3 minutes.
+was run on the clean ``make signoff`` of commit 1c87843, each target taking about 3 minutes. ``make chain-replay`` on
+the build of the release run, the clean ``make signoff`` of commit 2450c2a, printed the same figures and passed.
 
 .. list-table::
    :header-rows: 1

@@ -1,10 +1,12 @@
 Closure: electrical repair in every mode, sign-off's Liberty and the divider carry
 ==================================================================================
 
-Two runs of ``make signoff`` from a clean checkout, each in an empty build folder at 8 threads. The first, of
-commit 1850e31, carried every fix below. It met every check, and failed only because the pending list still held
-the capacitance row, under which nothing failed any more. The second, of commit 1c87843, removed that row and
-changed nothing else that the flow reads. It is the release run.
+Runs of ``make signoff`` from a clean checkout, each in an empty build folder at 8 threads. The first, of commit
+1850e31, carried the fixes of the first sections. It met every check, and failed only because the pending list
+still held the capacitance row, under which nothing failed any more. The second, of commit 1c87843, removed that
+row and changed nothing else that the flow reads. It was release 1.0, which missed the insertion target in
+``shift``. The later sections follow that miss to the run of commit 2450c2a, release 1.1, which passed sign-off and
+every own check.
 
 Cause
 -----
@@ -324,6 +326,70 @@ on its final database passed with 176 ps to spare::
 
 Setup was +0.046 ns at the slow corner and hold +0.036 ns (``func``, fast). ``core_clk`` reaches its registers
 0.17 ns later than in the run of commit 7287ca8, through the repeater that its path now has.
+
+Release 1.1
+-----------
+
+The clean ``make signoff`` of commit 2450c2a, in an empty build folder at 8 threads, is the release run of
+release 1.1. It repeated the run of commit f563cae up to the last ECO pass, and that pass repeated the rounds
+above: three rounds, the third with no pin over a limit. The final DEF, netlist and database are byte-identical
+to those of the rounds trial finished by hand. Its verdict and own checks::
+
+    eco_fix_rounds: PASS after round 3
+    SIGNOFF PASS gme: 28 passed; not applicable: lock, frozen, rebuilt, levels, faults, record
+    insertion_delay: PASS shift    test_clk 2.824 ns at u_memories.u_field0_bank3.read_data[21]$_DFFE_PN0P_/CLK, limit 3.0
+    hold_buffers: PASS 1.53% of the cell area, limit 10%
+    own-checks: PASS
+
+``runs/signoff.csv`` is that run's ``--record``. ``signoff run signoff/gme.toml --release`` on the same build, with its
+own output folder, applied the release bars and passed::
+
+    SIGNOFF PASS gme: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - figure
+     - commit 1c87843 (release 1.0)
+     - commit 7287ca8
+     - commit 2450c2a (release 1.1)
+   * - setup WNS, slow corner, sign-off (ns)
+     - +0.017
+     - +0.021
+     - +0.046
+   * - hold WNS, sign-off (ns)
+     - +0.009 (``shift``, fast)
+     - +0.040 (``shift``, fast)
+     - +0.036 (``func``, fast)
+   * - largest insertion delay, ``test_clk`` in ``shift`` (ns)
+     - 3.455
+     - 2.984
+     - 2.824
+   * - largest insertion delay, ``core_clk`` in ``func`` (ns)
+     - 2.762
+     - 2.375
+     - 2.542
+   * - cell area (um2), utilization
+     - 777,113, 58.0%
+     - 776,890, 58.0%
+     - 777,146, 58.0%
+   * - hold cells, share of cell area
+     - 1.53%
+     - 1.47%
+     - 1.53%
+   * - static drop, worst rail at the parallel BIST run's power
+     - 0.419% (``VSS``)
+     - 0.418%
+     - 0.419%
+   * - DRC markers at sign-off
+     - 0
+     - 0
+     - 0
+   * - sign-off verdict, own checks
+     - SIGNOFF PASS, insertion check failed
+     - SIGNOFF PASS, all pass
+     - SIGNOFF PASS, all pass
 
 Not run
 -------

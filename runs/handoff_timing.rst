@@ -6,10 +6,9 @@ chip integration asks for: setup and hold slack, the worst paths, each port grou
 the clock insertion delay and skew. Each mode and corner runs in its own OpenROAD process with that corner alone
 loaded (``CORNERS`` is set before ``flow/kit.tcl`` is sourced, as for the hand-off views), because with several
 corners loaded the latencies of generated clocks mix corners. The figures below are those of the release run, the
-clean ``make signoff`` of commit 1c87843. They were read by ``make handoff-timing`` on a build of commit 1850e31,
-whose final DEF and netlist are byte-identical to those of the release run, on the extraction of that build's own
-sign-off run. To refresh them for a newer build, rerun the loop below on it and take the figures from its result
-files.
+clean ``make signoff`` of commit 2450c2a. They were read by ``make handoff-timing`` on the build of that run, on the
+extraction of its own sign-off run. To
+refresh them for a newer build, rerun the loop below on it and take the figures from its result files.
 
 Running it
 ----------
@@ -32,7 +31,7 @@ the loop below on ``build/`` with these settings. To run it by hand, start from 
        done
    done
 
-The six runs took 4 min 18 s one after another on the release run's build. Each result file lists one record a
+The six runs took 3 min 17 s one after another on the release run's build. Each result file lists one record a
 line, with tab-separated fields that its header names (``check``, ``port``, ``clock``), and ends with ``end``. The
 script
 exits with 1 and prints ``handoff_timing: FAIL`` when an input is missing, when the SPEF's capacitance unit is not
@@ -75,12 +74,12 @@ the sign-off run's ``report.json`` on the same build (``setup_slack_<mode>_<corn
 mode  corner setup WNS setup TNS setup      hold WNS  hold TNS  hold       sign-off   sign-off
                                  violators                      violators  setup      hold
 ===== ====== ========= ========= ========== ========= ========= ========== ========== ==========
-func  slow   +0.016681 0.000000  0          +0.108850 0.000000  0          +0.016681  +0.108850
-func  fast   +0.674904 0.000000  0          +0.047280 0.000000  0          +0.674904  +0.047280
-shift slow   +0.269599 0.000000  0          +0.191227 0.000000  0          +0.269599  +0.191227
-shift fast   +0.674904 0.000000  0          +0.009079 0.000000  0          +0.674904  +0.009079
-mbist slow   +0.016681 0.000000  0          +0.108850 0.000000  0          +0.016681  +0.108850
-mbist fast   +0.674904 0.000000  0          +0.047280 0.000000  0          +0.674904  +0.047280
+func  slow   +0.046390 0.000000  0          +0.109479 0.000000  0          +0.046390  +0.109479
+func  fast   +0.667901 0.000000  0          +0.036090 0.000000  0          +0.667901  +0.036090
+shift slow   +0.246915 0.000000  0          +0.204204 0.000000  0          +0.246915  +0.204204
+shift fast   +0.667901 0.000000  0          +0.036242 0.000000  0          +0.667901  +0.036242
+mbist slow   +0.046390 0.000000  0          +0.109479 0.000000  0          +0.046390  +0.109479
+mbist fast   +0.667901 0.000000  0          +0.036090 0.000000  0          +0.667901  +0.036090
 ===== ====== ========= ========= ========== ========= ========= ========== ========== ==========
 
 All twelve worst slacks equal sign-off's to its last digit, so the difference is under 0.001 ps. The worst path's
@@ -89,28 +88,33 @@ total negative slack, but every one of its slack items passes, which agrees with
 ``mbist`` figures equal the ``func`` figures, because ``constraints/gme_mbist.sdc`` sources the functional
 constraints.
 
-The worst setup path of the design now runs through the seed unit, from ``u_seed.b_q[1]`` to
-``u_seed.prediction_u_q[24]``. On the build of commit 43675b9 it ran through the refit divider. At the fast corner
-and in ``shift`` the worst setup check is the recovery of ``tdo_en`` from ``trst_n``.
+The worst setup path of the design now runs through the verify array, from
+``u_verify.g_model[0].g_lane[0].lane_u[0]`` to ``u_verify.g_model[0].difference_u_q[3][13]``. In release 1.0
+(commit 1c87843) it ran through the seed unit, from ``u_seed.b_q[1]`` to ``u_seed.prediction_u_q[24]``. At the
+fast corner and in ``shift`` the worst setup check is the recovery of ``tdo_en`` from ``trst_n``. In ``shift`` at
+the slow corner the worst hold check is the removal of an AHB snapshot register from ``hresetn``.
 
 ================= ====== ===== =============================================== =====================================================================
 mode              corner check startpoint                                      endpoint
 ================= ====== ===== =============================================== =====================================================================
-func, mbist       slow   setup ``u_seed.b_q[1]$_DFFE_PP_/Q``                   ``u_seed.prediction_u_q[24]$_DFFE_PP_/D``
-func, mbist       slow   hold  ``u_memories.u_field1_bank1.address_q[3]``      ``u_memories.u_field1_bank1.g_macro.u_macro/A_ADDR[3]``
+func, mbist       slow   setup ``u_verify.g_model[0].g_lane[0].lane_u[0]``     ``u_verify.g_model[0].difference_u_q[3][13]$_DFF_P_/D``
+                               ``$_SDFFE_PP0P_/Q``
+func, mbist       slow   hold  ``u_memories.u_candidate1.bist_data_q``         ``u_memories.u_candidate1.g_macro.u_macro/A_BIST_DIN[28]``
                                ``$_DFF_PN0_/Q``
 func, mbist       fast   setup ``trst_n`` (recovery)                           ``tdo_en$_DFF_NN0_/RESET_B``
-func, mbist       fast   hold  ``u_memories.u_field1_bank1.address_q[3]``      ``u_memories.u_field1_bank1.g_macro.u_macro/A_ADDR[3]``
+func, mbist       fast   hold  ``u_memories.u_histogram1.bist_data_q``         ``u_memories.u_histogram1.g_macro.u_macro/A_BIST_DIN[20]``
                                ``$_DFF_PN0_/Q``
 shift             slow   setup ``trst_n`` (recovery)                           ``tdo_en$_DFF_NN0_/RESET_B``
-shift             slow   hold  ``u_seed.prediction_u_q[1]$_SDFFE_PP0P_/Q``     ``u_seed.b_q[1]$_DFFE_PP_/SCD``
+shift             slow   hold  ``hresetn`` (removal)                           ``u_ahb.snapshot_ab_q[21]$_DFFE_PN0P_/RESET_B``
 shift             fast   setup ``trst_n`` (recovery)                           ``tdo_en$_DFF_NN0_/RESET_B``
-shift             fast   hold  ``model_acknowledge$_DFF_PN0_/Q``               ``u_model_sender.u_acknowledge_sync.stage1_q$_DFF_PN0_/D``
+shift             fast   hold  ``scan_in[14]``                                 ``model_data[69]$_DFFE_PP_/SCD``
 ================= ====== ===== =============================================== =====================================================================
 
-The worst hold path of the design, +0.009 ns in ``shift`` at the fast corner, ends at the first synchronizer stage
-of the model acknowledge. It starts in the fabric domain and ends in the core domain, a crossing without a hold
-check in ``func``. In ``shift`` both domains run on ``test_clk``, so it is timed there as an ordinary path.
+The worst hold path of the design, +0.036 ns in ``func`` and ``mbist`` at the fast corner, runs from the BIST
+data register of histogram 1 to the macro's ``A_BIST_DIN[20]`` pin. In ``shift`` at the fast corner the worst
+hold path, also +0.036 ns, is a port path from ``scan_in[14]`` to the scan data input of ``model_data[69]``. The
+path into the model acknowledge synchronizer, the worst hold path of release 1.0 at +0.009 ns in ``shift`` at the
+fast corner, is no longer the worst of any mode.
 
 Port groups
 -----------
@@ -128,14 +132,14 @@ budget in every row.
 group      direction budget (ns)    setup  setup  hold    hold    worst setup port, slow
                                     slow   fast   slow    fast
 ========== ========= ============== ====== ====== ======= ======= ======================
-west       input     3.400 core_clk +0.071 +3.054 +0.781  +0.246  ``seed_ready``
-west       output    3.400 core_clk +3.725 +4.364 +0.535  +0.215  ``seed_data[0]``
-north      input     5.500 hclk     +0.403 +2.752 +0.383  +0.112  ``haddr[10]``
-north      output    5.500 hclk     +3.330 +3.868 +0.501  +0.170  ``hrdata[21]``
-south TAP  input     22.500 tck     +0.270 +0.675 +0.254  +0.063  ``trst_n`` (recovery)
-south TAP  output    22.500 tck     +0.803 +0.951 +25.095 +24.982 ``tdo``
-south scan input     4.500 hclk     +0.488 +2.549 +0.502  +0.173  ``scan_in[15]``
-south scan output    4.500 hclk     +1.785 +3.054 +0.766  +0.308  ``scan_out[14]``
+west       input     3.400 core_clk +0.216 +3.222 +0.594  +0.164  ``seed_ready``
+west       output    3.400 core_clk +3.453 +4.278 +0.541  +0.207  ``seed_data[0]``
+north      input     5.500 hclk     +0.408 +2.755 +0.383  +0.114  ``haddr[10]``
+north      output    5.500 hclk     +3.334 +3.868 +0.502  +0.169  ``hrdata[21]``
+south TAP  input     22.500 tck     +0.247 +0.668 +0.276  +0.070  ``trst_n`` (recovery)
+south TAP  output    22.500 tck     +0.802 +0.951 +25.096 +24.982 ``tdo``
+south scan input     4.500 hclk     +0.595 +2.594 +0.301  +0.047  ``scan_in[15]``
+south scan output    4.500 hclk     +1.724 +3.025 +0.749  +0.301  ``scan_out[14]``
 ========== ========= ============== ====== ====== ======= ======= ======================
 
 ``shift``:
@@ -144,21 +148,22 @@ south scan output    4.500 hclk     +1.785 +3.054 +0.766  +0.308  ``scan_out[14]
 group      direction budget (ns)     setup   setup   hold    hold    worst setup port, slow
                                      slow    fast    slow    fast
 ========== ========= =============== ======= ======= ======= ======= ======================
-west       input     18.000 test_clk +15.216 +18.483 +0.714  +0.220  ``core_rst_n``
-west       output    18.000 test_clk +19.708 +20.347 +0.535  +0.216  ``seed_data[0]``
-north      input     18.000 test_clk +16.836 +19.259 +0.232  +0.074  ``haddr[10]``
-north      output    18.000 test_clk +19.938 +20.496 +0.493  +0.144  ``hrdata[21]``
-south TAP  input     22.500 tck      +0.270  +0.675  +0.254  +0.063  ``trst_n`` (recovery)
-south TAP  output    22.500 tck      +0.803  +0.951  +25.095 +24.982 ``tdo``
-south scan input     18.000 test_clk +14.549 +18.541 +0.434  +0.147  ``scan_en``
-south scan output    18.000 test_clk +18.238 +19.638 +0.766  +0.309  ``scan_out[14]``
+west       input     18.000 test_clk +15.296 +18.705 +0.566  +0.153  ``core_rst_n``
+west       output    18.000 test_clk +19.440 +20.262 +0.539  +0.207  ``seed_data[0]``
+north      input     18.000 test_clk +16.906 +19.292 +0.204  +0.056  ``haddr[10]``
+north      output    18.000 test_clk +19.894 +20.470 +0.538  +0.167  ``hrdata[21]``
+south TAP  input     22.500 tck      +0.247  +0.668  +0.276  +0.070  ``trst_n`` (recovery)
+south TAP  output    22.500 tck      +0.802  +0.951  +25.096 +24.982 ``tdo``
+south scan input     18.000 test_clk +14.610 +18.578 +0.273  +0.036  ``scan_en``
+south scan output    18.000 test_clk +18.141 +19.590 +0.747  +0.301  ``scan_out[14]``
 ========== ========= =============== ======= ======= ======= ======= ======================
 
 In ``func`` the scan ports carry two budgets, 3.8115 ns against ``core_clk`` and 4.5 ns against ``hclk``. The
 worst setup path of both directions is the one against ``hclk``, and the worst hold path the one against
 ``core_clk``. The TAP outputs leave on the falling edge of ``tck``, so their hold check lies half a period away and
-reads about 25 ns. The worst hold slack of any port is the removal of the TAP registers from ``trst_n`` at the fast
-corner, +0.063 ns in every mode.
+reads about 25 ns. The worst hold slack of any port is at ``scan_in[14]`` at the fast corner, +0.047 ns in
+``func`` and ``mbist`` and +0.036 ns in ``shift``, where it is also the worst hold path of the mode. The removal of
+the TAP registers from ``trst_n`` reads +0.070 ns at the fast corner in every mode.
 
 The clock inputs carry no budget and are left out of the groups. The script leaves out every clock source and
 every input that reaches a clock mux through buffers, which on this design are ``core_clk``, ``hclk``, ``test_clk``
@@ -179,30 +184,31 @@ agrees with sign-off's to within 0.001 ps.
 =========== ======== ====== ========= ======= ===== =====
 mode        clock    corner insertion least   skew  mean
 =========== ======== ====== ========= ======= ===== =====
-func, mbist core_clk slow   2.762     1.104   1.649 1.815
-func, mbist core_clk fast   1.353     0.484   0.861 0.804
-func, mbist hclk     slow   1.008     0.837   0.124 0.894
-func, mbist hclk     fast   0.428     0.349   0.058 0.378
-func, mbist tck      slow   0.530     0.199   0.082 0.487
-func, mbist tck      fast   0.239     0.071   0.049 0.217
-shift       test_clk slow   3.455     1.659   1.711 2.489
-shift       test_clk fast   1.598     0.694   0.883 1.047
-shift       tck      slow   0.530     0.199   0.082 0.487
-shift       tck      fast   0.239     0.071   0.049 0.217
+func, mbist core_clk slow   2.542     1.303   1.230 1.991
+func, mbist core_clk fast   1.217     0.575   0.633 0.886
+func, mbist hclk     slow   1.017     0.846   0.125 0.904
+func, mbist hclk     fast   0.436     0.352   0.062 0.383
+func, mbist tck      slow   0.529     0.199   0.082 0.486
+func, mbist tck      fast   0.239     0.071   0.049 0.216
+shift       test_clk slow   2.824     1.567   1.257 2.290
+shift       test_clk fast   1.314     0.672   0.642 0.993
+shift       tck      slow   0.529     0.199   0.082 0.486
+shift       tck      fast   0.239     0.071   0.049 0.216
 =========== ======== ====== ========= ======= ===== =====
 
-The greatest insertion delay is ``test_clk`` in ``shift`` at the slow corner, 3.455 ns at
-``u_memories.u_hypothesis.read_data[51]$_DFFE_PN0P_/CLK``. It is over the specification's 3.0 ns, a miss that the
-release lists. The run record "Closure: electrical repair in every mode, sign-off's Liberty and the divider carry",
-section "Insertion delay in ``shift``", gives its cause. ``core_clk`` and ``test_clk`` reach their greatest latency
-at that register at both corners, and their least at the macro clock pin
-``u_memories.u_field0_bank1.g_macro.u_macro/A_CLK``. The tree clocks the macros ahead of their registers by plan.
-The project's insertion-delay check reads at most 1.595 ns at a macro clock pin of ``core_clk`` at the slow corner,
-against a mean of 1.815 ns at the registers, so the 1.649 ns skew of ``core_clk`` spans that lead and the late
-registers beside the hypothesis memory. The least ``tck`` latency is at the falling-edge TAP output registers. The
-insertion-delay check reads the same cell Liberty (the platform's 0.1.3) and extracts the routing itself. On this
-build it read 2.762 ns for ``core_clk``, 1.008 ns for ``hclk``, 0.530 ns for ``tck`` and 3.455 ns for
-``test_clk``, the figures above.
+The greatest insertion delay is ``test_clk`` in ``shift`` at the slow corner, 2.824 ns at
+``u_memories.u_field0_bank3.read_data[21]$_DFFE_PN0P_/CLK``, within the specification's 3.0 ns. In release 1.0 it
+was 3.455 ns, a miss that release listed. The run record "Closure: electrical repair in every mode, sign-off's
+Liberty and the divider carry" gives its cause in the section "Insertion delay in ``shift``" and the fixes in the
+sections after it. ``core_clk`` and ``test_clk`` reach their greatest latency at that register at the slow corner
+and at ``u_memories.u_field0_bank3.write_data_q[20]$_DFF_PN0_/CLK`` at the fast corner, and their least at the
+macro clock pin ``u_memories.u_field0_bank1.g_macro.u_macro/A_CLK`` at both corners. The tree clocks the macros
+ahead of their registers by plan. The project's insertion-delay check reads at most 1.937 ns at a macro clock pin
+of ``core_clk`` at the slow corner, against a mean of 1.991 ns at the registers, so the 1.230 ns skew of
+``core_clk`` spans that lead and the late registers beside field 0 bank 3. The least ``tck`` latency is at the
+falling-edge TAP output registers. The insertion-delay check reads the same cell Liberty (the platform's 0.1.3) and
+extracts the routing itself. On this build it read 2.542 ns for ``core_clk``, 1.017 ns for ``hclk``, 0.529 ns for
+``tck`` and 2.824 ns for ``test_clk``, the figures above.
 
 Tool lines
 ----------
@@ -211,27 +217,27 @@ From the reports of the loop on the release run's build:
 
 .. code-block:: text
 
-   func_slow/parasitics_before.rpt:  Found 50443 unannotated drivers.
+   func_slow/parasitics_before.rpt:  Found 50439 unannotated drivers.
    func_slow/parasitics_after.rpt:   Found 90 unannotated drivers.
-   func_slow/setup_slack.rpt:        worst slack max 0.016681
+   func_slow/setup_slack.rpt:        worst slack max 0.046390
                                      tns max 0.000000
    func_slow/setup_violators.rpt:    No paths found.
-   shift_fast/hold_slack.rpt:        worst slack min 0.009079
+   func_fast/hold_slack.rpt:         worst slack min 0.036090
    func_slow/effective.sdc:          set_timing_derate -early 0.950000
                                      set_timing_derate -late 1.050000
    func_slow/ports_west_input_setup.rpt:
-      1.906341    1.906341   clock network delay (propagated)
-      3.400000    5.306341 ^ input external delay
-   shift_slow/clocks.rpt:            1.743993 3.455199 latency
-                                             1.711206 skew
+      2.090946    2.090946   clock network delay (propagated)
+      3.400000    5.490946 ^ input external delay
+   shift_slow/clocks.rpt:            1.566628 2.823827 latency
+                                             1.257199 skew
 
 and from the summary that the script prints:
 
 .. code-block:: text
 
-   handoff_timing: func  slow setup WNS +0.0167 ns, TNS 0.0000 ns, 0 violating, worst u_seed.b_q[1]$_DFFE_PP_/Q to u_seed.prediction_u_q[24]$_DFFE_PP_/D
-   handoff_timing: shift fast hold  WNS +0.0091 ns, TNS 0.0000 ns, 0 violating, worst model_acknowledge$_DFF_PN0_/Q to u_model_sender.u_acknowledge_sync.stage1_q$_DFF_PN0_/D
-   handoff_timing: shift slow clock test_clk insertion 3.4552 ns at u_memories.u_hypothesis.read_data[51]$_DFFE_PN0P_/CLK, least 1.6587 ns, skew 1.7112 ns, mean 2.4886 ns
+   handoff_timing: func  slow setup WNS +0.0464 ns, TNS 0.0000 ns, 0 violating, worst u_verify.g_model[0].g_lane[0].lane_u[0]$_SDFFE_PP0P_/Q to u_verify.g_model[0].difference_u_q[3][13]$_DFF_P_/D
+   handoff_timing: func  fast hold  WNS +0.0361 ns, TNS 0.0000 ns, 0 violating, worst u_memories.u_histogram1.bist_data_q$_DFF_PN0_/Q to u_memories.u_histogram1.g_macro.u_macro/A_BIST_DIN[20]
+   handoff_timing: shift slow clock test_clk insertion 2.8238 ns at u_memories.u_field0_bank3.read_data[21]$_DFFE_PN0P_/CLK, least 1.5666 ns, skew 1.2572 ns, mean 2.2900 ns
 
 Failure on a bad input
 ----------------------

@@ -2,12 +2,11 @@ Memory BIST on the final netlist
 ================================
 
 This record gives the memory BIST results of the routed, scan-inserted netlist of the release run, the clean
-``make signoff`` of commit 1c87843. Every figure was read on a build of commit 1850e31, whose final DEF and netlist
-are byte-identical to those of the release run, and on that build's own sign-off run. The sign-off's gate
-simulation ran the testbench tests ``mbist`` and ``mbist_fault`` on that netlist, which it writes from
-``gme_final.odb`` and which is the same text as ``build/flow/gme_final.v``. The logs print the pass or fail of
-every macro on both ports, but they do not print the first failing address or the run length. An own Icarus
-simulation of the same netlist, ``scripts/mbist_netlist.sv``, prints both. The tables below were printed by
+``make signoff`` of commit 2450c2a. Every figure was read on the build of that run: ``make mbist-netlist`` ran among
+its own checks, and ``make mbist-record`` read those runs and the run's own sign-off folder. The sign-off's gate simulation ran the testbench tests ``mbist`` and ``mbist_fault`` on that netlist, which it
+writes from ``gme_final.odb`` and which is the same text as ``build/flow/gme_final.v``. The logs print the pass or
+fail of every macro on both ports, but they do not print the first failing address or the run length. An own
+Icarus simulation of the same netlist, ``scripts/mbist_netlist.sv``, prints both. The tables below were printed by
 ``scripts/mbist_record.py`` from both sources, so you can refresh them from a newer build by rerunning it.
 
 What the sign-off logs give
@@ -46,9 +45,9 @@ the netlist written from the release run's ``gme_final.odb``, which is identical
 sign-off's ``layout/final.v``.
 
 The rules of ``make mbist-netlist`` build and run both simulations, and ``make signoff`` runs it as one of the
-own checks. For this record ``make mbist-netlist CHECK_THREADS=1`` ran in a checkout of commit 1c87843 whose
-``build`` folder was the build named above, with the default ``CHECK_DB``. With ``SRAM`` for
-``$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog`` and the default folders, they run:
+own checks. For this record it ran as one of the own checks of the release run, with the default
+``CHECK_DB``. With ``SRAM`` for ``$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog`` and
+the default folders, they run:
 
 .. code-block:: text
 
@@ -64,9 +63,9 @@ own checks. For this record ``make mbist-netlist CHECK_THREADS=1`` ran in a chec
        +sram_fault_instance=u_field1_bank2 +sram_fault_address=421 +sram_fault_bit=17
        +expect_fault=u_field1_bank2 +expect_address=421
 
-``make mbist-netlist-fails`` plants the same fault without telling the bench, which must then fail. Both builds
-and both runs of ``make mbist-netlist`` took 1 min 56 s on one thread. ``make mbist-record`` prints the tables
-below from ``build/signoff/gme`` and the logs of the last ``mbist-netlist`` run, as
+``make mbist-netlist-fails`` plants the same fault without telling the bench, which must then fail. Both builds and
+both runs of ``make mbist-netlist`` took 2 min 20 s, one after another, each on one thread. ``make mbist-record``
+prints the tables below from ``build/signoff/gme`` and the logs of the last ``mbist-netlist`` run, as
 ``python3 scripts/mbist_record.py build/signoff/gme --netlist-run build/checks/gme_final/mbist_netlist``.
 
 Results
@@ -120,13 +119,13 @@ From the sign-off's Verilator runs of ``tb/gme_tb.sv`` on ``signoff/gme/layout/f
    BIST after the BIST-port run: done 1, fail flags 0000000000000
    BIST after the functional-port run: done 1, fail flags 0000000000000
    BENCH PASS
-   - Verilator: $finish at 422us; walltime 1.359 s; speed 310.605 us/s
+   - Verilator: $finish at 422us; walltime 1.363 s; speed 309.693 us/s
 
    gme_tb.dut.u_u_memories.u_field1_bank2.g_macro.u_macro.unnamedblk1: bit 17 of word 421 inverted on every write
    BIST BIST port, planted fault: done 1, fail flags 0000001000000
    BIST functional port, planted fault: done 1, fail flags 0000001000000
    BENCH PASS
-   - Verilator: $finish at 114us; walltime 0.732 s; speed 156.141 us/s
+   - Verilator: $finish at 114us; walltime 0.341 s; speed 335.095 us/s
 
 From the own Icarus 13.0 runs:
 

@@ -2,7 +2,7 @@ Power and static drop in every mode
 ===================================
 
 This record gives the power of the block and the static drop on ``VDD`` and on ``VSS`` in each of its three
-modes, on the routed database of the release run, the clean `make signoff` of commit 1c87843. The specification
+modes, on the routed database of the release run, the clean ``make signoff`` of commit 2450c2a. The specification
 allows 2% of the supply per rail at 1.25 times the power of the heavier of the sustained workload and the parallel
 BIST run, with six TopMetal1 taps per rail on the north and south edges. Every figure below comes from two scripts
 that take the build folder as their input, so you can refresh them from a newer build with the commands at the
@@ -37,7 +37,7 @@ long, so a load is 343 cycles. The bench runs ``test_clk`` at 40 ns with pseudo-
 ``tck`` at 50 ns.
 Verilator writes a SAIF of every cell pin of the final netlist. ``scripts/power_modes.tcl`` then reads the routed
 database in OpenROAD at the corner of the sign-off power check, with its standard-cell Liberty and SPEF, the kit's
-typical SRAM Liberty, the shift mode's constraints and propagated clocks, annotates the SAIF (100% of 161,608 pins),
+typical SRAM Liberty, the shift mode's constraints and propagated clocks, annotates the SAIF (100% of 161,577 pins),
 runs ``report_power`` and runs ``analyze_power_grid`` on each rail. The rails' only block pins are the six TopMetal1
 taps, so the solver is fed from exactly those, as the sign-off check is.
 
@@ -61,38 +61,40 @@ Drops are the worst over each rail's instance terminals, in mV and in percent of
 ======= ========== ================= ================= ================= ================= ===========
 mode    power      ``VDD`` at 1.0    ``VDD`` at 1.25   ``VSS`` at 1.0    ``VSS`` at 1.25   limit
 ======= ========== ================= ================= ================= ================= ===========
-func    51.44 mW   3.06 mV, 0.255%   3.83 mV, 0.319%   3.14 mV, 0.261%   3.93 mV, 0.327%   2% at 1.25
-mbist   93.84 mW   4.66 mV, 0.388%   5.83 mV, 0.485%   5.03 mV, 0.419%   6.29 mV, 0.524%   2% at 1.25
-shift   23.50 mW   1.39 mV, 0.116%   1.74 mV, 0.145%   1.43 mV, 0.119%   1.79 mV, 0.149%   2% at 1.25
+func    51.39 mW   3.06 mV, 0.255%   3.83 mV, 0.318%   3.13 mV, 0.261%   3.91 mV, 0.326%   2% at 1.25
+mbist   93.82 mW   4.65 mV, 0.388%   5.81 mV, 0.485%   5.02 mV, 0.419%   6.27 mV, 0.523%   2% at 1.25
+shift   23.50 mW   1.43 mV, 0.119%   1.79 mV, 0.149%   1.43 mV, 0.119%   1.79 mV, 0.149%   2% at 1.25
 ======= ========== ================= ================= ================= ================= ===========
 
 The parallel BIST run is the heaviest mode, 1.8 times the workload and 4.0 times scan shift, because all 13
 macros are accessed in every core cycle (40.5 mW of its power is in the macros, against 2.7 mW in the workload).
-At 1.25 times its power, the worst rail is ``VSS`` at 0.524%, about a quarter of the limit. ``VSS`` has the larger
-drop in every mode of this build, while ``VDD`` had it in every mode on the build of commit 43675b9.
+At 1.25 times its power, the worst rail is ``VSS`` at 0.523%, about a quarter of the limit. ``VSS`` has the larger
+drop in ``func`` and ``mbist``. In ``shift`` the two rails agree to three digits (the solver's voltage files give
+1.429 mV on ``VDD`` and 1.425 mV on ``VSS``). On the build of commit 43675b9 ``VDD`` had the larger drop in every
+mode.
 
 The current through each tap comes from the solver's segment currents: a segment with one end on a tap's shape and
 the other off it carries that tap's current. Each rail's six taps carry the whole current of ``func`` and
-``mbist`` to within 0.01%. In ``shift`` they carry 19.60 mA against the 19.58 mA of 23.50 mW, 0.1% more, which is
+``mbist`` to within 0.03%. In ``shift`` they carry 19.59 mA against the 19.58 mA of 23.50 mW, 0.05% more, which is
 within the rounding of the three-digit total (2.35e-02 W) that ``report_power`` prints.
 
 ========= ==================== ===== ========= ========== ========== ==================
 rail      tap x (um)           edge  func (mA) mbist (mA) shift (mA) mbist at 1.25 (mA)
 ========= ==================== ===== ========= ========== ========== ==================
-``VDD``   356.02 to 366.02     north 7.21      13.45      3.40       16.81
-``VDD``   356.02 to 366.02     south 6.76      12.80      3.19       16.00
-``VDD``   1,036.42 to 1,046.42 north 7.17      12.72      3.30       15.90
-``VDD``   1,036.42 to 1,046.42 south 7.24      12.61      3.29       15.76
-``VDD``   1,716.82 to 1,726.82 north 7.75      14.49      3.48       18.11
-``VDD``   1,716.82 to 1,726.82 south 6.73      12.13      2.95       15.16
-``VDD``   all six taps               42.87     78.20      19.60      97.75
-``VSS``   318.22 to 328.22     north 7.05      13.18      3.33       16.48
-``VSS``   318.22 to 328.22     south 6.36      12.19      3.01       15.23
-``VSS``   998.62 to 1,008.62   north 8.92      15.30      4.11       19.12
-``VSS``   998.62 to 1,008.62   south 6.65      11.74      3.00       14.68
-``VSS``   1,679.02 to 1,689.02 north 8.54      15.71      3.85       19.63
-``VSS``   1,679.02 to 1,689.02 south 5.34      10.09      2.30       12.61
-``VSS``   all six taps               42.87     78.21      19.60      97.76
+``VDD``   356.02 to 366.02     north 7.20      13.44      3.40       16.80
+``VDD``   356.02 to 366.02     south 6.75      12.79      3.19       15.99
+``VDD``   1,036.42 to 1,046.42 north 7.17      12.72      3.29       15.90
+``VDD``   1,036.42 to 1,046.42 south 7.24      12.61      3.28       15.76
+``VDD``   1,716.82 to 1,726.82 north 7.73      14.48      3.48       18.10
+``VDD``   1,716.82 to 1,726.82 south 6.73      12.15      2.96       15.19
+``VDD``   all six taps               42.82     78.19      19.59      97.74
+``VSS``   318.22 to 328.22     north 7.04      13.17      3.33       16.46
+``VSS``   318.22 to 328.22     south 6.36      12.18      3.01       15.22
+``VSS``   998.62 to 1,008.62   north 8.91      15.29      4.11       19.11
+``VSS``   998.62 to 1,008.62   south 6.65      11.75      3.00       14.68
+``VSS``   1,679.02 to 1,689.02 north 8.52      15.70      3.84       19.62
+``VSS``   1,679.02 to 1,689.02 south 5.35      10.12      2.31       12.65
+``VSS``   all six taps               42.82     78.20      19.59      97.75
 ========= ==================== ===== ========= ========== ========== ==================
 
 Tools' own lines
@@ -103,17 +105,17 @@ below them:
 
 .. code-block:: text
 
-   PASS  power        5 of 5 items passed, 148 s
+   PASS  power        5 of 5 items passed, 135 s
            note: activity comes from a run without cell delays, so glitch power is left out
            note: activity is counted from 9053.1 to 54198.2 ns of the run's 421999
-   PASS  ir           2 of 2 items passed, 278 s
+   PASS  ir           2 of 2 items passed, 256 s
            note: static, with ideal supplies: VSS over its 6 pin shapes on TopMetal1; VDD over its 6 pin shapes on TopMetal1
-   figures: power_mw=93.84
+   figures: power_mw=93.821
 
-   drop/VSS  0.419 % (at most 1.6), 5.03 mV at u_memories.u_histogram0.write_data_q[5]$_DFF_PN0_ (149.223, 1085.16)
-   drop/VDD  0.38833 % (at most 1.6), 4.66 mV at hold21745 (22.276, 794.115)
-   drop/VSS  0.26133 % (at most 1.6), 3.14 mV at clkbuf_leaf_130_core_clock (148.757, 1077.6)   (func)
-   drop/VDD  0.25525 % (at most 1.6), 3.06 mV at hold21743 (14.116, 793.484)   (func)
+   drop/VSS  0.41867 % (at most 1.6), 5.02 mV at u_memories.u_histogram0.write_data_q[5]$_DFF_PN0_ (149.223, 1085.16)
+   drop/VDD  0.38783 % (at most 1.6), 4.65 mV at hold21734 (22.276, 794.115)
+   drop/VSS  0.26117 % (at most 1.6), 3.13 mV at clkbuf_leaf_130_core_clock (148.757, 1077.6)   (func)
+   drop/VDD  0.25458 % (at most 1.6), 3.06 mV at hold21734 (22.276, 794.115)   (func)
 
 The ``ir`` check of the full sign-off run on the same build reports the same two ``mbist`` items, and its solution
 gives the same tap currents.
@@ -126,11 +128,11 @@ the simulation, OpenSTA and PDNSim:
    shift_power: window 15135.0 to 70175.0 ns, 4 capture and 1372 shift cycles at 40.0 ns
    shift_power: scan_out changed 1376 times in the window
    shift_power: PASS
-   Annotated 161608 pin activities.
+   Annotated 161577 pin activities.
    Macro                  1.52e-03   0.00e+00   2.28e-06   1.53e-03   6.5%
-   Total                  1.62e-02   7.33e-03   1.26e-05   2.35e-02 100.0%
+   Total                  1.62e-02   7.29e-03   1.26e-05   2.35e-02 100.0%
    Net              : VDD
-   Worstcase IR drop: 1.39e-03 V
+   Worstcase IR drop: 1.43e-03 V
    Percentage drop  : 0.12 %
    Net              : VSS
    Worstcase IR drop: 1.43e-03 V
@@ -175,19 +177,18 @@ The script runs ``signoff run signoff/gme.toml --only power,ir -j 2`` for each b
 run's folder, and fails on a failed sign-off check, a failed simulation, an annotation below 95%, a missing rail,
 tap currents that do not add up to the run's current, or a drop over 2% at 1.25 times the power. It writes the
 table to ``$OUT/power_modes.txt``. ``make power-modes`` runs the same two steps on ``build/`` and writes into
-``build/checks/gme_final/power_modes``. The figures above come from ``make power-modes`` with two threads on a build
-of commit 1850e31, whose final DEF and netlist are byte-identical to those of the release run. Each tool ran with at
-most two threads:
+``build/checks/gme_final/power_modes``. The figures above were read by ``make power-modes`` with two threads on the
+build of the release run. Each tool ran with at most two threads:
 
 ============================================== ==========
 step                                           time
 ============================================== ==========
-Verilator build of the shift simulation        372 s
-sign-off ``power`` and ``ir``, ``func``        295 s
-sign-off ``power`` and ``ir``, ``mbist``       279 s
-shift simulation                               12 s
-OpenROAD power and both rails, ``shift``       129 s
-``scripts/power_modes.py`` in all              720 s
+Verilator build of the shift simulation        about 300 s
+sign-off ``power`` and ``ir``, ``func``        275 s
+sign-off ``power`` and ``ir``, ``mbist``       254 s
+shift simulation                               10 s
+OpenROAD power and both rails, ``shift``       100 s
+``scripts/power_modes.py`` in all              about 640 s
 ============================================== ==========
 
 The script fails on a missing activity file, as it must. This was shown on the build of commit 43675b9 and

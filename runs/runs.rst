@@ -217,3 +217,12 @@ extracted ones after routing. DRC counts are the router's own markers; sign-off'
      - 0 at sign-off
      - 777,146
      - closure.rst
+   * - release 1.1, clean checkout, three rounds of the last ECO pass (commit 2450c2a)
+     - sign-off
+     - +0.046 (sign-off +0.046)
+     - 0 (sign-off)
+     - +0.036 (sign-off +0.036, func, fast)
+     - 0
+     - 0 router; 0 at sign-off
+     - 777,146
+     - closure.rst, handoff_timing.rst

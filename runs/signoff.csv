@@ -5,16 +5,16 @@ gme,bench_mbist_start_ns,9053.1
 gme,bench_model_latency_cycles,29204
 gme,bench_workload_end_ns,972966
 gme,bench_workload_start_ns,3261
-gme,cell_area_um2,777113
+gme,cell_area_um2,777146
 gme,core_area_um2,3.01659e+06
 gme,die_area_um2,3.0378e+06
 gme,excepted_endpoints,1380
 gme,exceptions,15
-gme,hold_slack_ns,0.009079
+gme,hold_slack_ns,0.03609
 gme,max_delays_ns,48.47
 gme,period_ns,8.47
-gme,power_mw,93.8403
-gme,setup_slack_ns,0.016681
+gme,power_mw,93.8206
+gme,setup_slack_ns,0.04639
 gme,synth_cells,45892
 gme,timed_endpoints,50984
-gme,wire_length_um,3.1197e+06
+gme,wire_length_um,3.11143e+06

@@ -9,55 +9,69 @@ chains, memory BIST on every macro and a TAP with the IEEE 1149.1 state machine.
 
 ![Floorplan of the release run](runs/overview.png)
 
-The picture shows the final layout of release 1.0 (commit 1c87843) without its wiring: the field 0 banks along the
+The picture shows the final layout of release 1.1 (commit 2450c2a) without its wiring: the field 0 banks along the
 north edge, the field 1 banks along the south edge, the histogram and candidate stack on the west side, the
 hypothesis memory under the field 0 banks, the placed cells in blue, and the pin groups and TopMetal1 supply taps
 on the edges. `make overview-picture` draws it from the final DEF.
 
 ## Status
 
-**Release 1.0 is commit 1c87843. It is not signed off.** Its `make signoff`, from a clean checkout into an empty
+**Release 1.1 is commit 2450c2a, and it is signed off.** Its `make signoff`, from a clean checkout into an empty
 build folder at the pinned 8 threads (runs/closure.rst), ended `SIGNOFF PASS` for `gme` in `func`, `shift` and
-`mbist`: every sign-off check passed, setup and hold among them (+0.017 ns setup at the slow corner, +0.009 ns hold
-in `shift` at the fast corner), with DRC and LVS clean and no pin over a slew, capacitance or fanout limit. The
-release bars of `signoff run --release` on the same build passed as well
-(`SIGNOFF PASS gme: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults`). One of the project's own checks failed, so `make signoff` failed:
-the clock insertion delay of `test_clk` in `shift` reaches 3.455 ns against the 3.0 ns target, at 33 registers
-next to the hypothesis memory, field 0 bank 3 and histogram 0. Three branches of the clock tree there detour
-around a macro, and the scan clock already reaches the core clock mux 0.69 ns after `core_clk` does
-(runs/closure.rst). The miss stands in `signoff/pending` under the own key `insertion-delay`, and a fix in the tree
-stage follows the release (below). Every other own check passes.
+`mbist`, and every own check of the project passed. Setup is met by 0.046 ns at the slow corner and hold by
+0.036 ns at the fast corner, DRC and LVS are clean, and no pin is over a slew, capacitance or fanout limit. The
+scan clock reaches its latest register 2.824 ns after the `test_clk` pin, inside the 3.0 ns target. The release
+bars of `signoff run --release` on the same build passed as well:
+`SIGNOFF PASS gme: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults`. The commits after it change
+only documents and the project's own pending list, which is now empty and is read by no check.
 
-After the release, the tree stage hangs each leaf clock buffer on a cluster buffer on its own side of the macros
-(commit b6e0102). Its clean `make signoff` moved five leaf buffers and brought `test_clk` in `shift` to 2.993 ns,
-with setup at +0.022 ns, but stopped in the last incremental ECO pass, which found one new pin over its capacitance
-limit (326 fF against 300) and failed, as it must. That pass no longer runs repair_design, which had made the net.
-Finished by hand from that run's database with the changed pass, the design reached `SIGNOFF PASS` with
-`test_clk` at 2.984 ns and setup at +0.021 ns (runs/closure.rst). That trial is not a clean `make signoff`, so
-release 1.0 stays at commit 1c87843 and the miss stays listed until a clean run of both changes passes.
+Release 1.0 (commit 1c87843) missed the insertion target in `shift` (3.455 ns). Three changes to the flow closed it
+and gave setup more margin:
+
+* The tree stage hangs each leaf clock buffer on a cluster buffer on its own side of the macros (commit b6e0102).
+* `add_repeaters` places every repeater that it plans. It used to lose all but the last of each string, so a
+  strength-4 port buffer drove the scan clock's 324 fF to the core mux (commit f563cae).
+* The last incremental ECO pass leaves out repair_design (commit 5577dc1), and runs again, up to three rounds,
+  while its own reroute leaves a pin over a limit or setup or hold missed (commit 2450c2a).
+
+The clean run of commit 7287ca8, with the first change and the first half of the third, also passed sign-off and
+every own check, with `test_clk` at 2.984 ns and setup at +0.021 ns (runs/closure.rst).
 
 The RTL was frozen at commit 00f7a25 and changed once after it, at commit e78de61, for a slack report (see the
 specification's "RTL freeze"). The outline is the frozen die of 2,060.64 x 1,474.20 um (3.038 mm2).
 
 ## Targets
 
-Measured in the release run of commit 1c87843 unless a row says otherwise.
+Measured in the release run of commit 2450c2a unless a row says otherwise.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock | 118 MHz (8.47 ns), setup and hold met in every mode at slow and fast corners | met: setup +0.017 ns (slow, `func` and `mbist`), +0.270 ns (`shift`); hold +0.009 ns (`shift`, fast), +0.047 ns (`func`, fast); the flow's own last extraction reads +0.017 ns | runs/closure.rst, runs/handoff_timing.rst |
+| core clock | 118 MHz (8.47 ns), setup and hold met in every mode at slow and fast corners | met: setup +0.046 ns (slow, `func` and `mbist`), +0.247 ns (`shift`); hold +0.036 ns (`func` and `shift`, fast); the flow's own last extraction reads +0.046 ns | runs/closure.rst, runs/handoff_timing.rst |
 | cells | about 31,000 planned, at most 62,000 | 45,905 after synthesis, 13 macros included | `make synth`, runs/closure.rst |
 | model latency | at most 32,000 core cycles after a field's last vector | 29,204 | bench `workload` |
 | utilization | 56% at RTL freeze | 56% placed and 58.0% routed | runs/closure.rst |
 | outline | 1.4:1, at most 3,037,800 um2 of die | die 2,060.64 x 1,474.20 um, 3,037,795 um2, core 2,056.80 x 1,466.64 um (1.402) | sign-off `goals` |
 | port budgets | west 3.4 ns, north 5.5 ns, south 45% | held by the SDC of every mode; sign-off `sdc` and `constrained` pass | runs/handoff_timing.rst |
 | layers | signals on Metal1 to Metal5, grid on Metal5 and TopMetal1, TopMetal2 free | signals on Metal2 to Metal5, no shape on TopMetal2; sign-off `routing` and `scripts/check_lef.py` pass | runs/closure.rst |
-| clock insertion delay | at most 3.0 ns | **missed**: `test_clk` in `shift` 3.455 ns; `core_clk` 2.762 ns, `hclk` 1.008 ns, `tck` 0.530 ns | `make insertion-delay`, runs/closure.rst |
-| hold buffers | at most 10% of cell area | 1.53% (1.34% on macro inputs, 0.08% shift, 0.11% capture) | `make hold-buffers` |
+| clock insertion delay | at most 3.0 ns | met: `test_clk` 2.824 ns (`shift`), `core_clk` 2.542 ns, `hclk` 1.017 ns, `tck` 0.529 ns | `make insertion-delay`, runs/closure.rst |
+| hold buffers | at most 10% of cell area | 1.53% (1.39% on macro inputs, 0.05% shift, 0.08% capture) | `make hold-buffers` |
 | static IR drop | at most 2% per rail at 1.25 times the heavier run's power | 0.49% on VDD and 0.52% on VSS at 1.25 times the parallel BIST run (93.8 mW), the heaviest mode | runs/power_ir_modes.rst, sign-off `ir` |
-| scan | 16 chains within one flop, lockup latch at each clock change | 16 x 343, one lockup latch; shift and four-state simulations pass | `make scan-chains scan-shift reset-x`, `make chain-definition` |
+| scan | 16 chains within one flop, lockup latch at each clock change | 16 x 343, one lockup latch; shift and four-state simulations pass, and the hand-off chain definition replays without a mismatch | `make scan-chains scan-shift reset-x chain-replay`, `make chain-definition` |
 | MBIST | passes on the final netlist | all 13 macros pass on both ports in 5,127 core cycles, and the planted fault is found at its address | runs/mbist_netlist.rst, sign-off `gatesim` |
 | bench | self-checking, mutants and coverage | 12 runs pass; 26 of 30 and 18 of 20 mutants; 99.4% lines, 99.4% branches | `make bench`, sign-off |
+
+## Open points
+
+These were not done or stay weak, and none of them fails a check:
+
+* The incremental ECO plans new guides for the dropped nets with a full global route. In the run of commit f563cae
+  it detoured three nets at histogram 0's pins, and the release run needed all three rounds of the last pass.
+* Setup is met by 46 ps at the slow corner. The repair stops at a 20 ps margin, so the worst paths end close to
+  zero by design.
+* The hand-off Liberty arcs were not compared with flat timing of a top, and there are no views at the typical
+  corner.
+* The chain replay checks shifting only, not capture, and runs without cell delays.
+* The abstract LEF carries no antenna figures (integration notes, "Hand-off views").
 
 ## Using the repository
 
@@ -76,6 +90,7 @@ included, because the placer, resizer and router repeat their results exactly on
 | `make signoff` | rebuilds from a clean checkout to GDS and the hand-off views, runs `signoff run signoff/gme.toml --record` and the project's own checks, and fails if either fails |
 | `make views` | the hand-off views in `build/views`, each checked as the integration notes describe: GDS, abstract LEF, netlist, chain definition, SPEF per corner, Liberty per mode and corner, SDC per mode |
 | `make own-checks` | the project's own checks on the final database: scan chains, scan shift, four-state reset, clock insertion delay, hold buffers, power runs, floorplan and the netlist memory BIST; `make own-checks-fails` shows each failing on a broken copy |
+| `make chain-replay` | replays the hand-off chain definition on the final netlist (doc/verification.rst); `make chain-replay-fails` shows it failing on broken copies |
 | `make handoff-timing` | setup, hold, port budgets and clock insertion by mode and corner on the sign-off extraction (runs/handoff_timing.rst) |
 | `make power-modes` | power and static drop on both rails in every mode (runs/power_ir_modes.rst) |
 | `make mbist-record` | the tables of runs/mbist_netlist.rst from the sign-off and netlist BIST logs |
