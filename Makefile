@@ -178,15 +178,22 @@ chain-definition: final
 	    grep "^chain_definition:" $(LOGS)/chain-definition.log || tail -n 20 $(LOGS)/chain-definition.log; exit 1; \
 	fi
 
-# Rebuild from a clean tree to GDS, then run the sign-off and the project's own checks
+# Rebuild from a clean tree to GDS, release 1.1 and then the ECO of release 1.2, and run the sign-off and the
+# project's own checks on both
+# The sign-off and own checks of each release run whatever the other's verdict, and the target fails if any failed.
 signoff:
 	$(MAKE) clean
 	$(MAKE) ci-flow timing-route final final-picture overview-picture views THREADS=$(THREADS)
 	@$(MAKE) -n own-checks > /dev/null 2>&1 || { echo "signoff: no own-checks target, scripts/checks.mk must define it"; exit 1; }
-	@# The own checks run whatever the sign-off verdict, and the target fails if either failed.
 	@status=0; \
 	signoff run signoff/gme.toml -j $(THREADS) --record || status=1; \
 	$(MAKE) own-checks THREADS=$(THREADS) || status=1; \
+	if $(MAKE) eco-final eco-rerouted eco-views THREADS=$(THREADS); then \
+	    signoff run signoff/gme_eco.toml -j $(THREADS) --record || status=1; \
+	    $(MAKE) eco-own-checks THREADS=$(THREADS) || status=1; \
+	else \
+	    echo "signoff: the ECO of release 1.2 did not build"; status=1; \
+	fi; \
 	if [ $$status -ne 0 ]; then echo "signoff: the sign-off or an own check did not pass"; fi; \
 	exit $$status
 
@@ -216,7 +223,7 @@ check-floorplan-fails: stitch
 ci-flow: synth floorplan scan pdn place stitch timing check-floorplan
 
 # Test command of the README
-ci: model-test bench ci-flow check-floorplan-fails early
+ci: model-test bench eco-model-test eco-bench ci-flow check-floorplan-fails early
 
 model-test:
 	python3 model/test_model.py
@@ -229,7 +236,10 @@ early: stitch
 
 clean:
 	rm -rf $(STAMPS) $(LOGS) $(BUILD)/reports $(BUILD)/check $(BUILD)/*.odb $(BUILD)/*.def $(BUILD)/*.v $(BUILD)/*.png $(BUILD)/abc.constr \
-	    $(BUILD)/*.gds $(BUILD)/*.lef $(BUILD)/*.spef $(VIEWS)
+	    $(BUILD)/*.gds $(BUILD)/*.lef $(BUILD)/*.spef $(VIEWS) build/eco
 
 # Own sign-off scripts
 -include scripts/checks.mk
+
+# Release 1.2
+include flow/eco/eco.mk

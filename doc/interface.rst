@@ -148,14 +148,14 @@ which change on the falling edge of ``tck``. No output depends combinationally o
      - 1
      - ``hclk``
      - north
-     - always high (zero wait states)
+     - low in the first cycle of an ERROR response, high otherwise
      - high
    * - ``hresp``
      - out
      - 1
      - ``hclk``
      - north
-     - always OKAY (low)
+     - ERROR (high) in both cycles of an ERROR response, OKAY (low) otherwise
      - low
    * - ``hrdata``
      - out
@@ -284,17 +284,31 @@ field's last vector. The bench reports the worst case as ``FIGURE model_latency_
 AHB-Lite registers
 ------------------
 
-The slave is a zero-wait-state AHB-Lite slave. It takes the address phase of a transfer at a rising edge of
-``hclk`` at which ``hsel``, ``htrans[1]`` and ``hready`` are high. A write takes effect at the end of its data
-phase. Read data is registered at the end of the address phase and is valid on ``hrdata`` for the whole data
-phase. ``hreadyout`` is always high and ``hresp`` always OKAY, so a transfer never waits and never gets an
-ERROR. Every access is treated as a 32-bit access to the word at ``haddr[11:2]``. Reads of unmapped addresses
-return zero, and writes to read-only or unmapped addresses are ignored.
+The slave is an AHB-Lite slave without wait states. It takes the address phase of a transfer (NONSEQ or SEQ) at
+a rising edge of ``hclk`` at which ``hsel``, ``htrans[1]`` and ``hready`` are high. A write takes effect at the
+end of its data phase. Read data is registered at the end of the address phase and is valid on ``hrdata`` for the
+whole data phase. Every access is treated as a 32-bit access to the word at ``haddr[11:2]``. IDLE and BUSY
+transfers get OKAY and change nothing.
+
+A transfer to a mapped register is answered OKAY with ``hreadyout`` high. A transfer that the slave takes to a
+word that the table below does not list, and a write to a read-only register, are refused with the two-cycle
+AHB-Lite ERROR response:
+
+===================== ============= ========
+data-phase cycle      ``hreadyout`` ``hresp``
+===================== ============= ========
+first                 low           ERROR
+second                high          ERROR
+===================== ============= ========
+
+A refused write changes nothing, so a write to MODEL_T takes no snapshot. A refused read returns zero on
+``hrdata``. ``hresetn`` ends an ERROR response in either cycle at once, with ``hreadyout`` high and ``hresp``
+OKAY, and the slave takes a transfer in the first ``hclk`` cycle after ``hresetn`` is released.
 
 ======== ====================== ====== ============ ==================================================================
 address  register               access reset        contents
 ======== ====================== ====== ============ ==================================================================
-0x000    ID                     RO     0x474D4501   constant
+0x000    ID                     RO     0x474D4502   constant; bits 7:0 are the revision
 0x004    CONF_THRESHOLD         RW     0x00000080   bits 7:0 confidence threshold, other bits read zero
 0x008    RESIDUAL_THRESHOLD     RW     0x00000010   bits 11:0 residual threshold, other bits read zero
 0x00C    STATUS                 RO     0            bits 15:0 models received since ``hresetn``, wrapping;
@@ -326,7 +340,7 @@ BYPASS.
 ============= ====== ====== ==========================================================================
 instruction   code   length data register
 ============= ====== ====== ==========================================================================
-IDCODE        0001   32     0x10C4E001
+IDCODE        0001   32     0x20C4E001, version field (bits 31:28) 2
 BIST_CONTROL  0010   2      bit 0 run, bit 1 port select (0 BIST port, 1 functional port)
 BIST_STATUS   0011   131    bit 0 done, bits 13:1 fail flags of macros 0 to 12, bits 130:14 first
                             failing addresses of 9 bits (macro 0 in bits 22:14, macro 12 in bits
@@ -402,6 +416,23 @@ Where requests meet
      - The field keeps the values that it sampled at its first vector through its verify and refit. The new
        value applies from the first field that starts at least 40 core cycles after the write (see Timing across
        clock domains).
+   * - Address phase presented in the first cycle of an ERROR response
+     - ``hready`` is low in that cycle, so the slave does not take it. A master that keeps the address phase into
+       the second cycle, where ``hready`` is high, has it taken there, and a refused one starts its own ERROR
+       response in the next cycle.
+   * - Transfer changed to IDLE in the second cycle of an ERROR response
+     - Nothing is taken. The second cycle ends the response, and the next cycle is OKAY with ``hreadyout`` high.
+   * - Refused transfers back to back
+     - The second is taken in the second cycle of the first one's response, and its first ERROR cycle follows at
+       once, so ``hresp`` stays ERROR for four cycles and ``hreadyout`` is low in the first and third.
+   * - Mapped transfer in the second cycle of an ERROR response
+     - It is taken there and answered OKAY without wait states in the next cycle.
+   * - ``hresetn`` during an ERROR response
+     - The response ends at once in either cycle, ``hreadyout`` high and ``hresp`` OKAY. A refused write was
+       already ignored, and a refused read has returned zero.
+   * - Access in the first ``hclk`` cycle after ``hresetn`` is released
+     - It is taken and answered as at any other time, OKAY to a mapped register with its reset value and ERROR
+       when refused.
    * - AHB read in the transfer right after a write to the same register
      - The read returns the new value, forwarded from ``hwdata``. Any later read also returns it.
    * - Read of MODEL_T while a model arrives
