@@ -125,7 +125,7 @@ def read_macro(reader, macro):
 
 
 def read_pin(reader, name):
-    pin = {"direction": None, "use": "SIGNAL", "ports": []}
+    pin = {"direction": None, "use": "SIGNAL", "ports": [], "antenna": []}
     while True:
         word = reader.next()
         if word == "END":
@@ -140,6 +140,8 @@ def read_pin(reader, name):
             pin["direction"] = words[0]
         elif word == "USE":
             pin["use"] = words[0]
+        elif word.startswith("ANTENNA"):
+            pin["antenna"].append((word, words))
 
 
 def read_netlist_ports(path):
@@ -195,10 +197,66 @@ def overlaps(first, second):
     return first[0] < second[2] and second[0] < first[2] and first[1] < second[3] and second[1] < first[3]
 
 
+def antenna_figures(pin):
+    """Partial metal area by layer, gate area and diffusion area of a pin; a figure that is absent is None"""
+    metal = {}
+    gate = diff = None
+    for word, words in pin["antenna"]:
+        if word == "ANTENNAMODEL":
+            continue
+        value = float(words[0])
+        if value < 0:
+            raise ValueError(f"negative {word} {value}")
+        if word == "ANTENNAPARTIALMETALAREA":
+            if len(words) != 3 or words[1] != "LAYER":
+                raise ValueError(f"{word} without a layer")
+            metal[words[2]] = metal.get(words[2], 0.0) + value
+        elif word == "ANTENNAGATEAREA":
+            gate = (gate or 0.0) + value
+        elif word == "ANTENNADIFFAREA":
+            diff = (diff or 0.0) + value
+    return metal, gate, diff
+
+
+def check_antenna(signals):
+    """Every signal pin gives its metal, inputs their gate area and outputs their driver's diffusion area"""
+    lacking = {"INPUT": [], "OUTPUT": []}
+    uncounted = []
+    for name, pin in sorted(signals.items()):
+        try:
+            metal, gate, diff = antenna_figures(pin)
+        except (ValueError, IndexError) as error:
+            lacking.setdefault(pin["direction"], []).append(f"{name} ({error})")
+            continue
+        needed = gate if pin["direction"] == "INPUT" else diff
+        if not any(layer in SIGNAL_LAYERS and value > 0 for layer, value in metal.items()) or needed is None \
+                or (pin["direction"] != "INPUT" and needed <= 0):
+            lacking.setdefault(pin["direction"], []).append(name)
+            continue
+        # The pin's own shapes are metal of the net, so the partial area on their layer covers them.
+        pin_area = {}
+        for port in pin["ports"]:
+            for layer, (x1, y1, x2, y2) in port:
+                pin_area[layer] = pin_area.get(layer, 0.0) + (x2 - x1) * (y2 - y1)
+        if any(metal.get(layer, 0.0) < area - 1e-4 for layer, area in pin_area.items()):
+            uncounted.append(name)
+    for direction, figure in (("INPUT", "gate area"), ("OUTPUT", "diffusion area")):
+        pins = [name for name, pin in signals.items() if pin["direction"] == direction]
+        report(not lacking.get(direction), f"{len(pins)} {direction.lower()} pins with partial metal areas and "
+                                           f"their {figure}, {len(lacking.get(direction, []))} without "
+                                           f"{lacking.get(direction, [])[:5]}")
+    others = [name for direction, names in lacking.items() if direction not in ("INPUT", "OUTPUT") for name in names]
+    report(not others, f"{len(others)} pins of another direction without antenna figures {others[:5]}")
+    report(not uncounted, f"{len(uncounted)} pins whose partial metal area is smaller than their own shapes "
+                          f"{uncounted[:5]}")
+
+
 def main():
     parser = argparse.ArgumentParser(description="Hold the block's abstract LEF to the floorplan and grid plan")
     parser.add_argument("lef")
     parser.add_argument("--netlist", help="the hand-off netlist, whose ports the LEF must match")
+    parser.add_argument("--antenna", action="store_true",
+                        help="also require antenna figures on every signal pin")
     arguments = parser.parse_args()
 
     # Read the LEF
@@ -261,6 +319,10 @@ def main():
     gaps = uncovered(supply_obstructions + taps, block)
     report(not covered_taps and not gaps, f"{SUPPLY_LAYER} obstructed over the block except at the taps, "
                                           f"{len(covered_taps)} taps under an obstruction, {len(gaps)} gaps {gaps[:2]}")
+
+    # Check the antenna figures
+    if arguments.antenna:
+        check_antenna(signals)
 
     # Check the chip's layer
     chip_shapes = [box for name, box in obstructions if name == CHIP_LAYER]
