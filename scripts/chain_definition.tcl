@@ -40,7 +40,9 @@ proc find_one {text pattern what} {
     return [lrange $found 1 end]
 }
 
-set tap_source [read_text rtl/gme_tap.sv]
+# The TAP source is the release's own, since an ECO release builds from a patched copy of the RTL.
+set source_folder [expr {[info exists ::env(SOURCE)] ? $::env(SOURCE) : "."}]
+set tap_source [read_text $source_folder/rtl/gme_tap.sv]
 lassign [find_one $tap_source {localparam logic \[(\d+):0\] TEST_MODE = \d+'b([01]+);} "TEST_MODE code in the TAP"] \
     instruction_msb instruction_code
 set instruction_length [expr {$instruction_msb + 1}]

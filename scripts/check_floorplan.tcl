@@ -237,13 +237,18 @@ foreach net [$block getNets] {
     }
 }
 verdict [expr {$top_shapes == 0}] topmetal2 "$top_shapes supply shapes on TopMetal2"
+
+# Signal layers of the scripts that built the database
+# An ECO release names its own scripts beside the flow's in FLOW_SCRIPTS.
 set layer_settings {}
-foreach script [glob flow/*.tcl] {
+set flow_scripts [expr {[info exists ::env(FLOW_SCRIPTS)] ? $::env(FLOW_SCRIPTS) : [glob flow/*.tcl]}]
+foreach script $flow_scripts {
     set channel [open $script]
+    set script_name [regsub {^flow/} $script ""]
     foreach {match low high} [regexp -all -inline {set_routing_layers -signal (\w+)-(\w+)} [read $channel]] {
-        lappend layer_settings "[file tail $script] $low-$high"
+        lappend layer_settings "$script_name $low-$high"
         verdict [expr {$high in {Metal2 Metal3 Metal4 Metal5} && $low in {Metal1 Metal2}}] signal_layers \
-            "[file tail $script] routes signals on $low-$high"
+            "$script_name routes signals on $low-$high"
     }
     close $channel
 }

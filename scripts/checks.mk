@@ -11,6 +11,18 @@ CHECK_THREADS ?= 3
 CHECK_MODES := func shift mbist
 OPENROAD_CHECK := openroad -threads $(CHECK_THREADS) -exit
 
+# Release of the database
+# The benches read the identifiers, and the power runs and the fault model the sources, of the release that CHECK_DB
+# belongs to. The defaults are release 1.1's. The ECO release is checked with
+#   make own-checks CHECK_DB=build/eco/gme_eco_final.odb CHECK_AHB_ID=474D4502 CHECK_IDCODE=20C4E001 \
+#       CHECK_SOURCE=build/eco/src CHECK_CONFIG=signoff/gme_eco.toml CHECK_FLOW_SCRIPTS="flow/*.tcl flow/eco/*.tcl"
+CHECK_AHB_ID ?= 474D4501
+CHECK_IDCODE ?= 10C4E001
+CHECK_OTHER_AHB_ID ?= 474D4502
+CHECK_OTHER_IDCODE ?= 20C4E001
+CHECK_SOURCE ?= .
+CHECK_CONFIG ?= signoff/gme.toml
+
 # Simulation models
 STDCELL_LIBERTY := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 STDCELL_VERILOG := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
@@ -18,7 +30,7 @@ SRAM_VERILOG := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 SRAM_MODELS := $(SRAM_VERILOG)/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
     $(foreach size,512x32 256x48 256x32 256x64,$(SRAM_VERILOG)/RM_IHPSG13_1P_$(size)_c2_bm_bist.v)
 
-.PHONY: own-checks own-checks-fails scan-chains scan-chains-fails chain-definition-fails power-modes power-modes-fails scan-shift scan-shift-fails reset-x reset-x-fails \
+.PHONY: own-checks own-checks-fails placed-floorplan scan-chains scan-chains-fails chain-definition-fails power-modes power-modes-fails scan-shift scan-shift-fails reset-x reset-x-fails \
     chain-replay chain-replay-fails \
     insertion-delay insertion-delay-fails hold-buffers hold-buffers-fails power-runs power-runs-fails
 
@@ -76,8 +88,8 @@ scan-chains-fails: $(CHECK_DIR)/fault_chain/gme.odb
 
 chain-definition-fails: $(CHECK_DIR)/fault_chain/gme.odb
 	@rm -f $(CHECK_DIR)/fault_chain/chain_definition.txt
-	@if env DATABASE=$< DEFINITION=$(CHECK_DIR)/fault_chain/chain_definition.txt openroad -threads 1 -exit \
-	        scripts/chain_definition.tcl > $(CHECK_DIR)/fault_chain/chain_definition.log 2>&1; then \
+	@if env DATABASE=$< DEFINITION=$(CHECK_DIR)/fault_chain/chain_definition.txt SOURCE=$(CHECK_SOURCE) \
+	        openroad -threads 1 -exit scripts/chain_definition.tcl > $(CHECK_DIR)/fault_chain/chain_definition.log 2>&1; then \
 	    echo "chain-definition-fails: the script passed a broken chain"; exit 1; \
 	elif [ -e $(CHECK_DIR)/fault_chain/chain_definition.txt ]; then \
 	    echo "chain-definition-fails: the script failed the broken chain but left a definition"; exit 1; \
@@ -132,9 +144,9 @@ $(CHECKS)/%/reset_x.vvp: $(CHECKS)/%/gme.v $(CHECKS)/models/sg13g2_stdcell_delay
 	    $(CHECKS)/models/sg13g2_stdcell_delayed.v $(SRAM_MODELS) $< scripts/sim/reset_x_tb.sv \
 	    > $(@D)/reset_x_build.log 2>&1 || { grep -v "sorry: ifnone" $(@D)/reset_x_build.log | tail -n 20; exit 1; }
 
-# $(call run_reset_x,SIMULATION,LOG)
+# $(call run_reset_x,SIMULATION,LOG[,IDCODE,AHB_ID])
 define run_reset_x
-	timeout 120 vvp -n $(1) > $(2) 2>&1; \
+	timeout 120 vvp -n $(1) +idcode=$(or $(3),$(CHECK_IDCODE)) +ahb_id=$(or $(4),$(CHECK_AHB_ID)) > $(2) 2>&1; \
 	grep "^reset_x:" $(2); \
 	tail -n 5 $(2) | grep -q "^reset_x: PASS"
 endef
@@ -142,16 +154,22 @@ endef
 reset-x: $(CHECK_DIR)/reset_x.vvp
 	@$(call run_reset_x,$<,$(CHECK_DIR)/reset_x.log)
 
-reset-x-fails: $(CHECK_DIR)/fault_reset/reset_x.vvp
+reset-x-fails: $(CHECK_DIR)/fault_reset/reset_x.vvp $(CHECK_DIR)/reset_x.vvp
 	@if $(call run_reset_x,$<,$(CHECK_DIR)/fault_reset/reset_x.log); then \
 	    echo "reset-x-fails: the simulation passed a register without reset"; exit 1; \
 	else \
 	    echo "reset-x-fails: the simulation failed the register without reset, as it must"; \
 	fi
+	@if $(call run_reset_x,$(CHECK_DIR)/reset_x.vvp,$(CHECK_DIR)/reset_x_other_release.log,$(CHECK_OTHER_IDCODE),$(CHECK_OTHER_AHB_ID)); then \
+	    echo "reset-x-fails: the simulation passed the other release's identifiers"; exit 1; \
+	else \
+	    echo "reset-x-fails: the simulation failed the other release's identifiers, as it must"; \
+	fi
 
 # Chain definition replay
 # The replay reads the hand-off definition, not the one that scan-chains writes, and fails at the generator on a
 # line that it cannot read and at the build on an instance that the netlist does not have.
+CHECK_DEFINITION ?= $(VIEWS)/gme_scan_chains.txt
 CHAIN_REPLAY_MODELS := $(STDCELL_VERILOG)/sg13g2_udp.v $(CHECKS)/models/sg13g2_stdcell_delayed.v $(SRAM_MODELS)
 CHAIN_REPLAY_INPUTS := $(CHECK_DIR)/gme.v $(CHECKS)/models/sg13g2_stdcell_delayed.v scripts/sim/chain_replay.py \
     scripts/sim/chain_replay_tb.sv
@@ -202,13 +220,13 @@ define edit_definition
 endef
 
 chain-replay: $(CHAIN_REPLAY_INPUTS)
-	@$(call run_chain_replay,$(VIEWS)/gme_scan_chains.txt,$(CHECK_DIR)/chain_replay)
+	@$(call run_chain_replay,$(CHECK_DEFINITION),$(CHECK_DIR)/chain_replay)
 
 chain-replay-fails: $(CHAIN_REPLAY_INPUTS)
 	@mkdir -p $(CHECK_DIR)/chain_replay_fails
 	@for edit in swap drop rename; do \
-	    $(call edit_definition,$$edit,$(VIEWS)/gme_scan_chains.txt,$(CHECK_DIR)/chain_replay_fails/$$edit.txt) \
-	        || { echo "chain-replay-fails: cannot write the $$edit copy of $(VIEWS)/gme_scan_chains.txt"; exit 1; }; \
+	    $(call edit_definition,$$edit,$(CHECK_DEFINITION),$(CHECK_DIR)/chain_replay_fails/$$edit.txt) \
+	        || { echo "chain-replay-fails: cannot write the $$edit copy of $(CHECK_DEFINITION)"; exit 1; }; \
 	done
 	@folder=$(CHECK_DIR)/chain_replay_fails/swap; \
 	if $(call run_chain_replay,$(CHECK_DIR)/chain_replay_fails/swap.txt,$$folder); then \
@@ -276,8 +294,8 @@ hold-buffers-fails: $(CHECK_DIR)/fault_hold/gme.odb
 # them.
 power-runs: $(CHECK_DB)
 	@mkdir -p $(CHECK_DIR)
-	@python3 scripts/power_runs.py --config signoff/gme.toml --out $(CHECK_DIR) -j $(CHECK_THREADS) \
-	    -D flow=$(patsubst %/,%,$(dir $(CHECK_DB))) -D stage=$(CHECK_NAME)
+	@python3 scripts/power_runs.py --config $(CHECK_CONFIG) --source $(CHECK_SOURCE) --out $(CHECK_DIR) \
+	    -j $(CHECK_THREADS) -D flow=$(patsubst %/,%,$(dir $(CHECK_DB))) -D stage=$(CHECK_NAME)
 
 power-runs-fails:
 	@if python3 scripts/power_runs.py --config tests/cases/power_lighter_default/gme.toml \
@@ -303,7 +321,7 @@ $(CHECKS)/%/shift_power/Vshift_power_tb: $(CHECKS)/%/gme.v $(CHECKS)/models/sg13
 # Not one of the own checks of make signoff: it runs the sign-off power and drop twice more, so it is run on the
 # sign-off build for the hand-off record.
 power-modes: $(CHECK_DIR)/shift_power/Vshift_power_tb $(CHECK_DIR)/gme_scan_chains.txt $(CHECK_DB)
-	@python3 scripts/power_modes.py --config signoff/gme.toml --flow $(patsubst %/,%,$(dir $(CHECK_DB))) \
+	@python3 scripts/power_modes.py --config $(CHECK_CONFIG) --flow $(patsubst %/,%,$(dir $(CHECK_DB))) \
 	    --stage $(CHECK_NAME) --simulation $< --chains $(CHECK_DIR)/gme_scan_chains.txt \
 	    --out $(CHECK_DIR)/power_modes -j $(CHECK_THREADS)
 
@@ -356,15 +374,15 @@ $(CHECKS)/%/mbist_netlist/clean.vvp: $(CHECKS)/%/gme.v $(CHECKS)/models/sg13g2_s
 	    || { grep -v "sorry: ifnone" $(@D)/clean_build.log | tail -n 20; exit 1; }
 
 $(CHECKS)/%/mbist_netlist/fault.vvp: $(CHECKS)/%/gme.v $(CHECKS)/models/sg13g2_stdcell_delayed.v scripts/mbist_netlist.sv \
-    tb/gme_sram_fault_model.sv
+    $(CHECK_SOURCE)/tb/gme_sram_fault_model.sv
 	@mkdir -p $(@D)
 	@iverilog -g2012 -DFUNCTIONAL -s mbist_netlist_tb -o $@ $(MBIST_MODELS) \
-	    tb/gme_sram_fault_model.sv $< scripts/mbist_netlist.sv > $(@D)/fault_build.log 2>&1 \
+	    $(CHECK_SOURCE)/tb/gme_sram_fault_model.sv $< scripts/mbist_netlist.sv > $(@D)/fault_build.log 2>&1 \
 	    || { grep -v "sorry: ifnone" $(@D)/fault_build.log | tail -n 20; exit 1; }
 
-# $(call run_mbist_netlist,SIMULATION,NETLIST,LOG,PLUSARGS)
+# $(call run_mbist_netlist,SIMULATION,NETLIST,LOG,PLUSARGS[,IDCODE])
 define run_mbist_netlist
-	timeout 900 vvp -n $(1) +netlist=$(2) $(4) > $(3) 2>&1; \
+	timeout 900 vvp -n $(1) +netlist=$(2) +idcode=$(or $(5),$(CHECK_IDCODE)) $(4) > $(3) 2>&1; \
 	grep "^mbist_netlist:" $(3) | grep -v "macro [0-9]* u_[a-z0-9_]*: fail 0, first failing address 0,"; \
 	tail -n 5 $(3) | grep -q "^mbist_netlist: PASS"
 endef
@@ -377,11 +395,16 @@ mbist-netlist: $(CHECK_DIR)/mbist_netlist/clean.vvp $(CHECK_DIR)/mbist_netlist/f
 	if [ $$status -ne 0 ]; then echo "mbist-netlist: FAIL"; exit 1; fi; \
 	echo "mbist-netlist: PASS, logs in $(CHECK_DIR)/mbist_netlist"
 
-mbist-netlist-fails: $(CHECK_DIR)/mbist_netlist/fault.vvp
+mbist-netlist-fails: $(CHECK_DIR)/mbist_netlist/fault.vvp $(CHECK_DIR)/mbist_netlist/clean.vvp
 	@if $(call run_mbist_netlist,$<,$(CHECK_DIR)/gme.v,$(CHECK_DIR)/mbist_netlist/unexpected.log,$(MBIST_PLANT)); then \
 	    echo "mbist-netlist-fails: the simulation passed a fault that it did not expect"; exit 1; \
 	else \
 	    echo "mbist-netlist-fails: the simulation failed the unexpected fault, as it must"; \
+	fi
+	@if $(call run_mbist_netlist,$(CHECK_DIR)/mbist_netlist/clean.vvp,$(CHECK_DIR)/gme.v,$(CHECK_DIR)/mbist_netlist/other_release.log,,$(CHECK_OTHER_IDCODE)); then \
+	    echo "mbist-netlist-fails: the simulation passed the other release's IDCODE"; exit 1; \
+	else \
+	    echo "mbist-netlist-fails: the simulation failed the other release's IDCODE, as it must"; \
 	fi
 
 # Tables of the memory BIST record
@@ -391,15 +414,42 @@ SIGNOFF_OUT ?= build/signoff/gme
 mbist-record:
 	python3 scripts/mbist_record.py $(SIGNOFF_OUT) --netlist-run $(CHECK_DIR)/mbist_netlist
 
+# Floorplan targets on the placed database
+# The targets hold at placement, so the check reads the placed stage that CHECK_DB grew from rather than CHECK_DB,
+# whose clock tree and repair cells raise the utilization (58.0% on release 1.1's final database, 56.3% placed).
+# An ECO release is not placed again. It keeps CHECK_PLACED at release 1.1's placed database, since the ECO
+# configuration's frozen table holds its outline, pins and placement to release 1.1, and adds its own scripts to
+# CHECK_FLOW_SCRIPTS for the signal layers.
+CHECK_PLACED ?= build/flow/gme_stitch.odb
+CHECK_FLOW_SCRIPTS ?= flow/*.tcl
+
+placed-floorplan: $(CHECK_PLACED)
+	@mkdir -p $(CHECK_DIR)
+	@if env DATABASE=$< REPORT=$(CHECK_DIR)/check_floorplan.txt FLOW_SCRIPTS="$(wildcard $(CHECK_FLOW_SCRIPTS))" \
+	        openroad -threads 1 -exit scripts/check_floorplan.tcl > $(CHECK_DIR)/check_floorplan.log 2>&1; then \
+	    cat $(CHECK_DIR)/check_floorplan.txt; \
+	    echo "placed-floorplan: PASS $<, report in $(CHECK_DIR)/check_floorplan.txt"; \
+	else \
+	    grep "^FAIL" $(CHECK_DIR)/check_floorplan.log || tail -n 20 $(CHECK_DIR)/check_floorplan.log; \
+	    echo "placed-floorplan: FAIL $<, log in $(CHECK_DIR)/check_floorplan.log"; exit 1; \
+	fi
+
 # All own checks
-# Each check runs even when an earlier one fails, and any failure fails the whole.
-OWN_CHECKS := scan-chains scan-shift reset-x insertion-delay hold-buffers power-runs check-floorplan mbist-netlist
+# Each check runs even when an earlier one fails, and any failure fails the whole. The settings are handed down
+# whole, so that a caller may set them in a makefile as well as on the command line.
+OWN_CHECKS := scan-chains scan-shift reset-x insertion-delay hold-buffers power-runs placed-floorplan mbist-netlist
+CHECK_SETTINGS = CHECK_DB=$(CHECK_DB) CHECK_AHB_ID=$(CHECK_AHB_ID) CHECK_IDCODE=$(CHECK_IDCODE) \
+    CHECK_OTHER_AHB_ID=$(CHECK_OTHER_AHB_ID) CHECK_OTHER_IDCODE=$(CHECK_OTHER_IDCODE) \
+    CHECK_SOURCE=$(CHECK_SOURCE) CHECK_CONFIG=$(CHECK_CONFIG) CHECK_DEFINITION=$(CHECK_DEFINITION) \
+    CHECK_PLACED=$(CHECK_PLACED) CHECK_FLOW_SCRIPTS="$(CHECK_FLOW_SCRIPTS)" CHECK_THREADS=$(CHECK_THREADS)
 
 own-checks:
+	@echo "own-checks: $(CHECK_DB) with AHB ID $(CHECK_AHB_ID), IDCODE $(CHECK_IDCODE), sources in $(CHECK_SOURCE)," \
+	    "configuration $(CHECK_CONFIG), placed database $(CHECK_PLACED)"
 	@failed=""; \
 	for check in $(OWN_CHECKS); do \
 	    echo "own-checks: $$check on $(CHECK_DB)"; \
-	    $(MAKE) --no-print-directory $$check CHECK_DB=$(CHECK_DB) THREADS=$(CHECK_THREADS) || failed="$$failed $$check"; \
+	    $(MAKE) --no-print-directory $$check $(CHECK_SETTINGS) THREADS=$(CHECK_THREADS) || failed="$$failed $$check"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "own-checks: FAIL$$failed"; exit 1; fi; \
 	echo "own-checks: PASS"
@@ -407,7 +457,7 @@ own-checks:
 own-checks-fails:
 	@failed=""; \
 	for check in $(addsuffix -fails,scan-chains chain-definition scan-shift reset-x insertion-delay hold-buffers power-runs power-modes mbist-netlist); do \
-	    $(MAKE) --no-print-directory $$check CHECK_DB=$(CHECK_DB) || failed="$$failed $$check"; \
+	    $(MAKE) --no-print-directory $$check $(CHECK_SETTINGS) || failed="$$failed $$check"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "own-checks-fails: FAIL$$failed"; exit 1; fi; \
 	echo "own-checks-fails: PASS, every check failed its bad input"

@@ -13,7 +13,6 @@ module mbist_netlist_tb;
   localparam logic [3:0] IR_IDCODE = 4'b0001;
   localparam logic [3:0] IR_BIST_CONTROL = 4'b0010;
   localparam logic [3:0] IR_BIST_STATUS = 4'b0011;
-  localparam logic [31:0] IDCODE = 32'h10C4E001;
 
   // Macros in the order of BIST_STATUS
   string names [MACROS] = '{"u_field0_bank0", "u_field0_bank1", "u_field0_bank2", "u_field0_bank3",
@@ -84,6 +83,26 @@ module mbist_netlist_tb;
     .scan_in(scan_in),
     .scan_out(scan_out)
   );
+
+  // IDCODE of the release under test
+  // It is given as eight hex digits, +idcode=10C4E001, and anything else reads as unknown.
+  function automatic logic [31:0] identifier(input string format);
+    string text;
+    byte digit;
+    logic [31:0] value;
+    if (!$value$plusargs(format, text) || text.len() != 8)
+      return 'x;
+    for (int i = 0; i < 8; i++) begin
+      digit = text[i];
+      if (!((digit >= "0" && digit <= "9") || (digit >= "a" && digit <= "f") || (digit >= "A" && digit <= "F")))
+        return 'x;
+    end
+    if ($sscanf(text, "%h", value) != 1)
+      return 'x;
+    return value;
+  endfunction
+
+  logic [31:0] idcode;
 
   // Clocks, each with its own phase
   initial forever #(CORE_PERIOD_NS / 2.0) core_clk = ~core_clk;
@@ -340,6 +359,14 @@ module mbist_netlist_tb;
       netlist = "unnamed";
     $display("mbist_netlist: netlist %s", netlist);
 
+    // Take the expected IDCODE
+    idcode = identifier("idcode=%s");
+    if ($isunknown(idcode)) begin
+      $display("mbist_netlist: FAIL give the IDCODE as eight hex digits, +idcode=HHHHHHHH");
+      $fatal(1);
+    end
+    $display("mbist_netlist: expecting IDCODE %h", idcode);
+
     // Find the expected fault
     if ($value$plusargs("expect_fault=%s", expect_instance)) begin
       if (!$value$plusargs("expect_address=%d", expect_address))
@@ -374,8 +401,8 @@ module mbist_netlist_tb;
     if (vec_ready !== 1'b1)
       fail($sformatf("vec_ready is %b after the core reset", vec_ready));
     tap_data(IR_IDCODE, 32, '0, captured);
-    if (captured[31:0] !== IDCODE)
-      fail($sformatf("IDCODE reads %h, expected %h", captured[31:0], IDCODE));
+    if (captured[31:0] !== idcode)
+      fail($sformatf("IDCODE reads %h, expected %h", captured[31:0], idcode));
     else
       $display("mbist_netlist: IDCODE %h", captured[31:0]);
 

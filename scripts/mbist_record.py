@@ -41,6 +41,7 @@ OWN_LINES = {
     "clean": re.compile(r"expecting no fault$"),
     "expect": re.compile(r"expecting a fault in (u_\w+) \(macro (\d+)\) at address (\d+)$"),
     "idcode": re.compile(r"IDCODE ([0-9a-f]{8})$"),
+    "expected_idcode": re.compile(r"expecting IDCODE ([0-9a-f]{8})$"),
     "started": re.compile(r"(BIST port|functional port) run started at ([0-9.]+) ns$"),
     "length": re.compile(r"(BIST port|functional port) run: run bit at core edge (\d+), done at core edge (\d+), "
                          r"(\d+) core cycles$"),

@@ -4,6 +4,7 @@
 import argparse
 import json
 import pathlib
+import re
 import subprocess
 import sys
 import tomllib
@@ -38,6 +39,7 @@ def main():
     parser.add_argument("--config", default="signoff/gme.toml")
     parser.add_argument("--out", default="build/checks")
     parser.add_argument("--reports", help="read the reports of earlier runs from this folder instead of running")
+    parser.add_argument("--source", help="folder whose design.json the configuration must simulate")
     parser.add_argument("-j", "--jobs", default="3")
     parser.add_argument("-D", dest="defines", action="append", default=[], help="further [vars] entries")
     arguments = parser.parse_args()
@@ -63,6 +65,20 @@ def main():
             defines.append(define)
         else:
             print(f"power_runs: note: {arguments.config} has no [vars] entry for {define}, left out")
+
+    # Hold the configuration to the sources of the database's release
+    # The power check simulates the bench of the configuration's design, and a bench of another release reads other
+    # identifiers and drives other logic.
+    if arguments.source:
+        values = {**variables, **dict(define.split("=", 1) for define in defines)}
+        design = config.get("design")
+        if not isinstance(design, str):
+            fail(f"{arguments.config} names no design")
+        design = re.sub(r"\$(\w+)", lambda found: str(values.get(found.group(1), found.group(0))), design)
+        wanted = pathlib.Path(arguments.source) / "design.json"
+        if pathlib.Path(design).resolve() != wanted.resolve():
+            fail(f"{arguments.config} simulates {design}, not {wanted}")
+        print(f"power_runs: {arguments.config} simulates {wanted}")
 
     # Run the power check once for each bench run
     # The window figures differ between the runs, so they are passed only where the configuration takes them.

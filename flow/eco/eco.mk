@@ -61,14 +61,15 @@ eco-rerouted: eco-final
 # Scan chain definition of release 1.2
 eco-chain-definition: eco-final
 	@mkdir -p $(ECO)/views
-	@if env DATABASE=$(ECO)/gme_eco_final.odb DEFINITION=$(ECO)/views/gme_scan_chains.txt openroad -threads 1 -exit \
+	@if env DATABASE=$(ECO)/gme_eco_final.odb DEFINITION=$(ECO)/views/gme_scan_chains.txt SOURCE=$(ECO_SOURCE) \
+	        openroad -threads 1 -exit \
 	        scripts/chain_definition.tcl > $(LOGS)/eco-chain-definition.log 2>&1; then \
 	    grep "^chain_definition:" $(LOGS)/eco-chain-definition.log | grep -v reading; \
 	else \
 	    grep "^chain_definition:" $(LOGS)/eco-chain-definition.log || tail -n 20 $(LOGS)/eco-chain-definition.log; exit 1; \
 	fi
 
-.PHONY: eco-bench eco-model-test eco-own-checks
+.PHONY: eco-bench eco-model-test eco-own-checks eco-own-checks-fails
 
 # Bench, coverage and mutants of the patched copy, and the patched model's self-test
 eco-bench: eco-source
@@ -76,6 +77,20 @@ eco-bench: eco-source
 
 eco-model-test: eco-source
 	python3 $(ECO_SOURCE)/model/test_model.py
+
+# Own checks of release 1.2
+# The benches expect release 1.2's identifiers, and the floorplan check reads release 1.1's placed database, which
+# the ECO keeps, with the ECO's scripts beside the flow's.
+ECO_CHECK_SETTINGS := CHECK_DB=$(ECO)/gme_eco_final.odb CHECK_AHB_ID=474D4502 CHECK_IDCODE=20C4E001 \
+    CHECK_OTHER_AHB_ID=474D4501 CHECK_OTHER_IDCODE=10C4E001 CHECK_SOURCE=$(ECO_SOURCE) \
+    CHECK_CONFIG=signoff/gme_eco.toml CHECK_DEFINITION=$(ECO)/views/gme_scan_chains.txt \
+    CHECK_FLOW_SCRIPTS="flow/*.tcl flow/eco/*.tcl"
+
+eco-own-checks: eco-final eco-chain-definition
+	$(MAKE) --no-print-directory own-checks $(ECO_CHECK_SETTINGS) THREADS=$(THREADS)
+
+eco-own-checks-fails: eco-final eco-chain-definition
+	$(MAKE) --no-print-directory own-checks-fails $(ECO_CHECK_SETTINGS) THREADS=$(THREADS)
 
 # The route comparison must fail when it is not told which nets the ECO changed
 .PHONY: eco-rerouted-fails
@@ -87,3 +102,8 @@ eco-rerouted-fails: eco-final
 	else \
 	    echo "eco-rerouted-fails: the comparison failed without the list of changed nets, as it must"; \
 	fi
+
+# Hand-off views of release 1.2
+include flow/eco/views.mk
+eco-views-files: eco-final
+eco-views: eco-chain-definition

@@ -511,21 +511,40 @@ reconnect $to SCD $scan_net
 puts "eco_patch: new flops between fabric positions $best and [expr {$best + 1}] of chain 0, detour [format %.1f [expr {$best_cost / 1000.0}]] um"
 
 # Move chain 0's last flop to the head of chain 1, so that the lengths stay within one flop
-# Chains are stitched in placement order, so chain 0's last flop lies beside chain 1's first. The path from it to
-# scan_out[0], with its repeaters, is taken over by the flop before it, and the moved flop takes chain 1's scan
-# input.
+# Chains are stitched in placement order, so chain 0's last flop lies beside chain 1's first. The flop before it
+# takes over the path to scan_out[0], with the repeaters that serve that path alone. The path is cut below the first
+# buffer that also drives functional loads, since those must keep the moved flop's value. The moved flop then takes
+# chain 1's scan input.
 set end [find_inst [lindex [lindex [dict get $chains 0] end] 1]]
 set head [find_inst [lindex [lindex [dict get $chains 1] 0] 1]]
 set scan_out [[$block findBTerm {scan_out[0]}] getNet]
 set path_load [[$scan_out getFirstOutput] getInst]
-set path_pin A
-while {[[[[$path_load findITerm $path_pin] getNet] getFirstOutput] getInst] ne $end} {
-    set path_load [[[[$path_load findITerm $path_pin] getNet] getFirstOutput] getInst]
-    if {![regexp {^sg13g2_(buf|dlygate)} [[$path_load getMaster] getName]]} {
-        error "eco_patch: the path from [$end getName] to scan_out\[0\] passes [$path_load getName], not a buffer"
+while {1} {
+    set path_net [pin_net $path_load A]
+    set driver [[$path_net getFirstOutput] getInst]
+    if {$driver eq $end || [llength [real_loads $path_net]] > 1} {
+        break
     }
+    if {![regexp {^sg13g2_(buf|dlygate)} [[$driver getMaster] getName]]} {
+        error "eco_patch: the path from [$end getName] to scan_out\[0\] passes [$driver getName], not a buffer"
+    }
+    set path_load $driver
 }
-reconnect $path_load $path_pin [pin_net $end SCD]
+if {$driver eq $end} {
+    reconnect $path_load A [pin_net $end SCD]
+    puts "eco_patch: the path to scan_out\[0\] is taken over at [$path_load getName]"
+} else {
+    set buffer [odb::dbInst_create $block [$driver getMaster] ${prefix}scan_out_buffer]
+    lappend new_insts $buffer
+    set path_start [odb::dbNet_create $block ${prefix}scan_out_net]
+    [$buffer findITerm A] connect [pin_net $end SCD]
+    [$buffer findITerm X] connect $path_start
+    reconnect $path_load A $path_start
+    $buffer setLocation {*}[$driver getLocation]
+    $buffer setPlacementStatus PLACED
+    puts "eco_patch: the path to scan_out\[0\] is taken over at [$path_load getName] by [$buffer getName], a copy of\
+        [$driver getName], whose net [$path_net getName] also drives functional loads"
+}
 reconnect $end SCD [pin_net $head SCD]
 reconnect $head SCD [pin_net $end Q]
 set orphans {}

@@ -10,8 +10,6 @@ module reset_x_tb;
   localparam int RUN_CORE_CYCLES = 400;
   localparam int PRINT_LIMIT = 10;
   localparam logic [3:0] IR_IDCODE = 4'b0001;
-  localparam logic [31:0] IDCODE = 32'h10C4E001;
-  localparam logic [31:0] AHB_ID = 32'h474D4501;
 
   // Ports
   logic        core_clk = 1'b0;
@@ -76,6 +74,27 @@ module reset_x_tb;
     .scan_in(scan_in),
     .scan_out(scan_out)
   );
+
+  // Identifiers of the release under test
+  // They are given as eight hex digits, +idcode=10C4E001 +ahb_id=474D4501, and anything else reads as unknown.
+  function automatic logic [31:0] identifier(input string format);
+    string text;
+    byte digit;
+    logic [31:0] value;
+    if (!$value$plusargs(format, text) || text.len() != 8)
+      return 'x;
+    for (int i = 0; i < 8; i++) begin
+      digit = text[i];
+      if (!((digit >= "0" && digit <= "9") || (digit >= "a" && digit <= "f") || (digit >= "A" && digit <= "F")))
+        return 'x;
+    end
+    if ($sscanf(text, "%h", value) != 1)
+      return 'x;
+    return value;
+  endfunction
+
+  logic [31:0] idcode;
+  logic [31:0] ahb_id;
 
   // Clocks, each with its own phase
   initial forever #(CORE_PERIOD_NS / 2.0) core_clk = ~core_clk;
@@ -169,6 +188,15 @@ module reset_x_tb;
   initial begin
     logic [31:0] captured;
 
+    // Take the expected identifiers
+    idcode = identifier("idcode=%s");
+    ahb_id = identifier("ahb_id=%s");
+    if ($isunknown({idcode, ahb_id})) begin
+      $display("reset_x: FAIL give the identifiers as eight hex digits, +idcode=HHHHHHHH +ahb_id=HHHHHHHH");
+      $fatal(1);
+    end
+    $display("reset_x: expecting IDCODE %h and AHB ID %h", idcode, ahb_id);
+
     // Assert every reset and let each act
     #2.0;
     core_rst_n = 1'b0;
@@ -201,8 +229,8 @@ module reset_x_tb;
     // Read IDCODE through the TAP, so that tdo is enabled
     tap_scan(1'b1, 4, {28'h0, IR_IDCODE}, captured);
     tap_scan(1'b0, 32, 32'h0, captured);
-    if (captured !== IDCODE) begin
-      $display("reset_x: FAIL IDCODE reads %h, expected %h", captured, IDCODE);
+    if (captured !== idcode) begin
+      $display("reset_x: FAIL IDCODE reads %h, expected %h", captured, idcode);
       failures++;
     end else begin
       $display("reset_x: IDCODE %h", captured);
@@ -210,8 +238,8 @@ module reset_x_tb;
 
     // Read the AHB ID register
     ahb_read(12'h000, captured);
-    if (captured !== AHB_ID) begin
-      $display("reset_x: FAIL AHB ID reads %h, expected %h", captured, AHB_ID);
+    if (captured !== ahb_id) begin
+      $display("reset_x: FAIL AHB ID reads %h, expected %h", captured, ahb_id);
       failures++;
     end else begin
       $display("reset_x: AHB ID %h", captured);
