@@ -180,20 +180,36 @@ chain-definition: final
 
 # Rebuild from a clean tree to GDS, release 1.1 and then the ECO of release 1.2, and run the sign-off and the
 # project's own checks on both
-# The sign-off and own checks of each release run whatever the other's verdict, and the target fails if any failed.
+# Release 1.1's sign-off and own checks run beside the ECO's build, and the ECO's sign-off and own checks after
+# both. Each runs whatever the others' verdicts, and the target fails if any failed. Their logs are in
+# build/signoff/*.log.
+SIGNOFF_LOGS := build/signoff
 signoff:
 	$(MAKE) clean
 	$(MAKE) ci-flow timing-route final final-picture overview-picture views THREADS=$(THREADS)
 	@$(MAKE) -n own-checks > /dev/null 2>&1 || { echo "signoff: no own-checks target, scripts/checks.mk must define it"; exit 1; }
-	@status=0; \
-	signoff run signoff/gme.toml -j $(THREADS) --record || status=1; \
-	$(MAKE) own-checks THREADS=$(THREADS) || status=1; \
-	if $(MAKE) eco-final eco-rerouted eco-views THREADS=$(THREADS); then \
-	    signoff run signoff/gme_eco.toml -j $(THREADS) --record || status=1; \
-	    $(MAKE) eco-own-checks THREADS=$(THREADS) || status=1; \
-	else \
-	    echo "signoff: the ECO of release 1.2 did not build"; status=1; \
+	@mkdir -p $(SIGNOFF_LOGS); rm -f $(SIGNOFF_LOGS)/*.status; status=0; \
+	echo "signoff: release 1.1 sign-off and own checks, and the build of release 1.2"; \
+	( signoff run signoff/gme.toml -j $(THREADS) --record > $(SIGNOFF_LOGS)/signoff_1_1.log 2>&1; \
+	    echo $$? > $(SIGNOFF_LOGS)/signoff_1_1.status ) & \
+	( $(MAKE) own-checks THREADS=$(THREADS) > $(SIGNOFF_LOGS)/own_checks_1_1.log 2>&1; \
+	    echo $$? > $(SIGNOFF_LOGS)/own_checks_1_1.status ) & \
+	$(MAKE) eco-final eco-rerouted eco-views THREADS=$(THREADS) > $(SIGNOFF_LOGS)/build_1_2.log 2>&1; \
+	echo $$? > $(SIGNOFF_LOGS)/build_1_2.status; \
+	wait; \
+	if [ "$$(cat $(SIGNOFF_LOGS)/build_1_2.status)" = 0 ]; then \
+	    echo "signoff: release 1.2 sign-off and own checks"; \
+	    ( signoff run signoff/gme_eco.toml -j $(THREADS) --record > $(SIGNOFF_LOGS)/signoff_1_2.log 2>&1; \
+	        echo $$? > $(SIGNOFF_LOGS)/signoff_1_2.status ) & \
+	    ( $(MAKE) eco-own-checks THREADS=$(THREADS) > $(SIGNOFF_LOGS)/own_checks_1_2.log 2>&1; \
+	        echo $$? > $(SIGNOFF_LOGS)/own_checks_1_2.status ) & \
+	    wait; \
 	fi; \
+	for part in signoff_1_1 own_checks_1_1 build_1_2 signoff_1_2 own_checks_1_2; do \
+	    if [ "$$(cat $(SIGNOFF_LOGS)/$$part.status 2>/dev/null)" = 0 ]; then result=passed; else result=FAILED; status=1; fi; \
+	    echo "signoff: $$part $$result, last lines of $(SIGNOFF_LOGS)/$$part.log:"; \
+	    tail -n 3 $(SIGNOFF_LOGS)/$$part.log 2>/dev/null; \
+	done; \
 	if [ $$status -ne 0 ]; then echo "signoff: the sign-off or an own check did not pass"; fi; \
 	exit $$status
 
@@ -223,13 +239,30 @@ check-floorplan-fails: stitch
 ci-flow: synth floorplan scan pdn place stitch timing check-floorplan
 
 # Test command of the README
-ci: model-test bench eco-model-test eco-bench ci-flow check-floorplan-fails early
+# The benches of both releases run beside the flow on the cores that it leaves free, and each log is printed
+# whole once all three have ended.
+CI_LOGS := build/signoff/ci
+
+ci: model-test eco-model-test
+	@mkdir -p $(CI_LOGS)
+	@$(MAKE) --no-print-directory bench BENCH_THREADS=3 > $(CI_LOGS)/bench.log 2>&1 & bench=$$!; \
+	$(MAKE) --no-print-directory eco-bench BENCH_THREADS=4 > $(CI_LOGS)/eco_bench.log 2>&1 & eco_bench=$$!; \
+	status=0; \
+	$(MAKE) --no-print-directory ci-flow check-floorplan-fails early THREADS=$(THREADS) || status=1; \
+	wait $$bench || status=1; \
+	wait $$eco_bench || status=1; \
+	for log in bench eco_bench; do echo "ci: $$log"; cat $(CI_LOGS)/$$log.log; done; \
+	if [ $$status -ne 0 ]; then echo "ci: FAIL"; fi; \
+	exit $$status
 
 model-test:
 	python3 model/test_model.py
 
+# The benches are simulations, which give the same result at any thread count, so CI may run them on fewer.
+BENCH_THREADS ?= $(THREADS)
+
 bench:
-	signoff run signoff/gme.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out build/signoff/bench
+	signoff run signoff/gme.toml --only lock,design,bench,coverage,mutants -j $(BENCH_THREADS) --out build/signoff/bench
 
 early: stitch
 	signoff run signoff/gme.toml --early $(BUILD)/gme_stitch.odb -j $(THREADS) --out build/signoff/early

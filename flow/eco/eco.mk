@@ -73,7 +73,8 @@ eco-chain-definition: eco-final
 
 # Bench, coverage and mutants of the patched copy, and the patched model's self-test
 eco-bench: eco-source
-	signoff run signoff/gme_eco.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out build/signoff/eco_bench
+	signoff run signoff/gme_eco.toml --only lock,design,bench,coverage,mutants -j $(BENCH_THREADS) \
+	    --out build/signoff/eco_bench
 
 eco-model-test: eco-source
 	python3 $(ECO_SOURCE)/model/test_model.py
