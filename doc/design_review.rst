@@ -236,3 +236,90 @@ and f563cae. Each row names the run that covers the fix.
      - The last pass runs in up to three rounds, each on the previous round's own extraction, while a pin is over
        a limit or setup or hold is missed, and the stage fails if a pin is still over after the third.
      - ``eco-fix-last`` stage log of the run of commit 2450c2a (runs/closure.rst).
+
+Release 1.2
+-----------
+
+The plan of the functional ECO of release 1.2 (the AHB ERROR response and the revision identifiers, on release
+1.1's routed database) was reviewed in the same way, and the reading of release 1.1 that led to it gave four more
+findings. Rows 26 to 29 are the review's cases, and rows 30 to 33 the findings.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 26
+     - Every fabric-clock flop is in chain 0's fabric segment, so the two new flops of the ERROR response make
+       chain 0 345 flops long against 343 in the other fifteen, outside the one-flop balance.
+     - serious
+     - The new flops go into chain 0's fabric segment where the detour is shortest, and chain 0's last core
+       flop, which lies beside chain 1's first, moves to the head of chain 1. The chains are then 344, 344 and
+       fourteen of 343, with the one lockup latch as before.
+     - Own scan-chain and scan-shift checks on the ECO database, and the chain definition of release 1.2.
+   * - 27
+     - The four-state reset bench and the netlist BIST bench compare the ID register and IDCODE with release
+       1.1's values, so one ``make signoff`` that checks both databases fails on one of them whichever values the
+       benches hold.
+     - moderate
+     - The identifiers are make variables of the own checks, set to each database's values.
+     - Own checks on both databases in one ``make signoff``, and each bench seen to fail with the other release's
+       identifiers.
+   * - 28
+     - ``hreadyout`` and ``hresp`` are driven by tie cells at their pins in release 1.1 and have no port buffer.
+       Driven from the new logic through about 220 um of wire, they would break sign-off's rule that every
+       digital port has a buffer, and the north budget of 5.5 ns would rest on a single-strength gate.
+     - serious
+     - The ECO removes both tie cells and puts a strength-4 port buffer at each pin, as on every other output,
+       and the ECO's sign-off configuration drops the constant-output allowance.
+     - Sign-off ``electrical``, ``structure`` and ``slack`` of the ECO configuration.
+   * - 29
+     - Incremental global routing stopped on this database in the earlier ECO passes (``DRT-1010``,
+       ``GRT-0703``), so the plan's reroute had no tried method.
+     - moderate
+     - Both methods were tried on the release database: an incremental global route left the detailed router at
+       18 violations from its 28th to its 50th iteration, and a full global route with the standing wires kept
+       reached zero in six. The ECO uses the second, and its record counts the unchanged nets that were rerouted.
+     - ``eco-route`` trials and ``make eco-rerouted`` (runs/eco_release_1_2.rst).
+   * - 30
+     - The abstract LEF of release 1.1 carries no antenna figures. An integrator's router cannot judge the nets
+       that cross the block's edge, and the integration notes left their protection to the integrator.
+       ``scripts/check_lef.py --antenna`` on the LEF of release 1.1 finds 112 inputs without ANTENNAGATEAREA and
+       86 outputs without ANTENNADIFFAREA.
+     - serious
+     - ``flow/eco/views_lef.tcl`` writes the abstract and ``flow/eco/lef_antenna.py`` adds, from the database by
+       query, ANTENNAGATEAREA on each input (the gate area of the cells on its net), ANTENNADIFFAREA on each output
+       (the diffusion of its driver and diodes) and ANTENNAPARTIALMETALAREA per layer for the pin's own wiring.
+       The LEF check fails on a signal pin without them.
+     - ``make eco-views`` on the ECO database (runs/eco_release_1_2.rst).
+   * - 31
+     - The Liberty views of release 1.1 were never compared with flat timing, and their clock-to-output arcs come
+       out 22.4 to 33.6 ps late, because ``write_timing_model`` times the outputs with the SDC's 20 fF load and
+       the integrator's load is then counted twice. VDD and VSS are plain input pins.
+     - moderate
+     - The views are written without the SDC's port load. ``flow/eco/compare_views.tcl`` times the flat routed
+       netlist with its SPEF in each mode at the slow and fast corners, under the boundary conditions that the
+       model assumes, and fails where a port's setup, hold or clock-to-output arc differs from the model by more
+       than 5 ps. VDD and VSS are written as ``pg_pin`` groups with a voltage map.
+     - ``make eco-views`` on the ECO database (runs/eco_release_1_2.rst).
+   * - 32
+     - No view is written at the typical corner, so chip power analysis has no Liberty or SPEF of the block there.
+     - minor
+     - The ECO's views add Liberty for every mode and SPEF at the kit's typical corner, from the kit's typical
+       cell library and the nominal extraction.
+     - ``make eco-views`` on the ECO database (runs/eco_release_1_2.rst).
+   * - 33
+     - The incremental ECO of release 1.1 destroys the wires of every net that it touches and plans them again
+       with a full global route. In the run of commit f563cae it detoured three nets at histogram 0's pins, and
+       the release run needed all three rounds of its last pass.
+     - moderate
+     - The ECO stage of release 1.2 destroys the wires of the changed nets only, keeps every other net's wires,
+       and compares each unchanged net's routed length with release 1.1. It fails where an unchanged net comes out
+       more than 10% and 2 um longer. Release 1.1's own passes stay as they are, since ``make`` must rebuild it
+       exactly.
+     - ``make eco-rerouted`` (runs/eco_release_1_2.rst), and ``make eco-rerouted-fails``, which shows the
+       comparison failing without the list of changed nets.

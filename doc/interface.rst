@@ -6,6 +6,7 @@ the vector input and the seed output, which run on ``core_clk`` and face the loc
 the AHB-Lite slave on ``hclk``, through which you set the field thresholds and read back the newest model. The
 south edge carries the IEEE 1149.1 TAP on ``tck`` and the scan ports. The behaviour behind the ports is given in
 the Roanoke-GME specification; this description gives what you see at the ports and is meant to be verified from.
+It describes release 1.2, and the section "Release 1.1" at the end lists where release 1.1 differs.
 
 Ports
 -----
@@ -550,3 +551,13 @@ again only after the 3 cycles of reset and its two-stage release, about 42 ns, w
 transfer within 30 ns of a short acknowledge. After ``hresetn``, the fabric sends nothing until its acknowledge
 input has been low for 8 ``hclk`` cycles, and the core sends a model only after its acknowledge input has been low
 for 8 ``core_clk`` cycles. Both waits cover a request that the other side had synchronized before the reset.
+
+Release 1.1
+-----------
+
+Release 1.1 has the same ports and timing. It differs in three points:
+
+* ``hreadyout`` is tied high and ``hresp`` tied to OKAY, so no transfer gets an ERROR response. A write to a
+  read-only or unmapped word is ignored and a read of an unmapped word returns zero, both with OKAY.
+* The ID register reads 0x474D4501.
+* IDCODE reads 0x10C4E001 (version 1).

@@ -471,7 +471,7 @@ boundary-scan register. TDO changes on the falling edge of ``tck``.
 ============ ====== ====== ===================================================================
 instruction  code   length data register
 ============ ====== ====== ===================================================================
-IDCODE       0001   32     0x10C4E001
+IDCODE       0001   32     0x20C4E001 (version 2; release 1.1 read 0x10C4E001)
 BIST_CONTROL 0010   2      bit 0 run, bit 1 port select (0 BIST port, 1 functional port)
 BIST_STATUS  0011   131    bit 0 done, bits 13:1 fail flags, then 13 first failing addresses of
                            9 bits (macro 0 in bits 22:14, macro 12 in bits 130:122)
@@ -513,6 +513,25 @@ registered vector afterwards. The reason is the sign-off slack report of the rou
 whose worst setup path, -1.019 ns at the slow corner, ran from ``u_ingest.vector_q`` through that comparison and a
 gate driving 373 fF across the die to the field banks' write registers. The flag's value in every cycle is
 unchanged; the bench runs, coverage and mutant figures are the same after it.
+
+Release 1.2
+-----------
+
+Release 1.2 is a functional ECO on the routed database of release 1.1, so the frozen RTL, bench, model and flow
+scripts stay as they are and ``make`` still rebuilds release 1.1. The changes are patches in ``eco/``, which
+``make eco-source`` applies to a copy under ``build/eco/src``:
+
+* The AHB slave answers a transfer to an unmapped word, and a write to a read-only register, with the two-cycle
+  ERROR response (see "Roanoke-GME interface", section "AHB-Lite registers"). Release 1.1 tied ``hreadyout`` high and
+  ``hresp`` to OKAY, and ignored such transfers without a response.
+* The ID register reads 0x474D4502 (release 1.1: 0x474D4501), and the version field of IDCODE is 2, so IDCODE
+  reads 0x20C4E001 (release 1.1: 0x10C4E001).
+
+The patch changes the next state of four registers (``hrdata`` bits 1:0 and bits 29:28 of the TAP's data
+register), adds two fabric-clock registers (the first and second cycle of the ERROR response) and gives
+``hreadyout`` and ``hresp`` logic drivers. The ECO copies the fan-in cones of exactly these from the resynthesized
+patched RTL into the database (``flow/eco/changes.txt``), and sign-off's equivalence check against that netlist
+shows that no other register changed.
 
 Main sizes and margins
 ----------------------

@@ -233,3 +233,62 @@ the build of the release run, the clean ``make signoff`` of commit 2450c2a, prin
      - none
      - none
      - the Icarus build stops at the reference, ``chain_replay: FAIL``
+
+Release 1.2
+-----------
+
+Release 1.2 changes the AHB slave and the two identifiers by patches in ``eco/``, so its bench and model are the
+patched copies that ``make eco-source`` writes into ``build/eco/src``. The bench keeps its 12 runs and adds the
+new cases to the runs that already drive the AHB port and the resets, because the sign-off command wants all runs
+together under 40 seconds.
+
+The AHB master of the patched bench presents each transfer as the protocol allows. It holds an address phase while
+``hready`` is low and can change a waiting transfer to IDLE in the second ERROR cycle. A monitor predicts the
+response of every cycle from the transfer taken at the rising edge before it and compares ``hreadyout`` and
+``hresp`` on every ``hclk`` cycle, and each run's responses are also compared as a trace of ERROR and OKAY cycles
+with the one that the case expects. The register map of the prediction comes from the interface description:
+every word above MODEL_FIELD is unmapped, and only CONF_THRESHOLD and RESIDUAL_THRESHOLD take a write.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 84
+
+   * - run
+     - release 1.2 cases added
+   * - ``registers``
+     - The ID register reads 0x474D4502 and IDCODE 0x20C4E001. A read and a write of 14 unmapped words, among
+       them words whose low address bits alias a register, each get ERROR, read zero and change nothing. Writes
+       to each of the six read-only registers back to back get ERROR and change nothing, a refused write to
+       MODEL_T and reads of two unmapped aliases of it take no snapshot, and IDLE, BUSY and unselected transfers
+       to mapped and unmapped words get OKAY. Mapped transfers presented in the first ERROR cycle are taken in
+       the second, a mapped and a refused write changed to IDLE in the second cycle are never taken, and two
+       refused transfers back to back give two ERROR responses.
+   * - ``reset_core``
+     - A refused write and a mapped read in the first ``hclk`` cycle after ``core_rst_n``, which does not reset
+       the AHB slave.
+   * - ``resets``
+     - ``hresetn`` asserted 2 ns into the first and into the second ERROR cycle of each of a refused read, a
+       refused write to STATUS and an unmapped write. ``hreadyout`` must rise and ``hresp`` fall at
+       once, and a refused or mapped transfer in the first cycle after the release must get its own response.
+   * - ``reset_tap``
+     - A refused and a mapped read in the first ``hclk`` cycle after ``trst_n``.
+   * - ``mbist``
+     - IDCODE 0x20C4E001 after Test-Logic-Reset.
+
+The patched bench was run through ``signoff run signoff/gme_eco.toml --only lock,design,bench,coverage,mutants``
+(``make eco-bench``). On the patched RTL all 12 runs pass, and coverage and mutants pass with the same six
+survivors as release 1.1, numbered 1, 5, 6, 18, 90 and 98 as in the table above. On release 1.1's RTL, in a copy
+whose design names the frozen RTL with the patched bench, five runs fail: ``mbist`` on IDCODE, ``registers`` on
+the ID register (159 errors), and ``reset_core``, ``resets`` and ``reset_tap`` on the missing ERROR responses.
+
+The sign-off command's mutant draw holds three mutants of the AHB slave, which the ``registers`` run catches. To
+reach the new logic, the draw was repeated with ``--seed`` 2, 3 and 4. Those draws hold eight more mutants of the
+AHB slave, among them ``hwrite & read_only`` stuck at 0 in the refusal of a transfer, and the ``registers`` run
+catches or hangs on every one. The same draws also found survivors outside the AHB slave, in logic that release
+1.2 does not change. The draws of seeds 2, 3 and 4 catch 24, 23 and 24 of their 30 mutants over all modules,
+under the bar of 26, and these survivors (among them bits of the dividers' overflow compare, the verify array's
+step adder and the reset of ``u_ingest.long_q``) have no better test yet.
+
+The patched model's self-test (``make eco-model-test``) checks the response and read data of every word address,
+read and written, and the register reset values. It fails on a copy whose RESIDUAL_THRESHOLD is read-only and on
+a copy that keeps release 1.1's ID.
