@@ -34,6 +34,7 @@ set_global_routing_layer_adjustment Metal5 0.1
 global_route -congestion_iterations 50
 
 # Route, fill and repair antennas
+file mkdir $eco/reports
 set fillers {}
 foreach library [[ord::get_db] getLibs] {
     foreach master [$library getMasters] {
