@@ -528,8 +528,11 @@ scripts stay as they are and ``make`` still rebuilds release 1.1. The changes ar
   reads 0x20C4E001 (release 1.1: 0x10C4E001).
 
 The patch changes the next state of four registers (``hrdata`` bits 1:0 and bits 29:28 of the TAP's data
-register), adds two fabric-clock registers (the first and second cycle of the ERROR response) and gives
-``hreadyout`` and ``hresp`` logic drivers. The ECO copies the fan-in cones of exactly these from the resynthesized
+register) and adds two fabric-clock registers. ``error_first_q`` marks the first ERROR cycle and drives
+``hreadyout`` through an inverter, and the register ``hresp`` is set in both ERROR cycles and drives its port
+directly. Each output then launches from one register, so its clock-to-output arc in the timing views holds for
+the earliest and the latest change alike. An OR of a first-cycle and a second-cycle register, tried first, gave
+``hresp`` two starts 341 to 374 ps apart at the slow corner, which one Liberty arc cannot hold. The ECO copies the fan-in cones of exactly these from the resynthesized
 patched RTL into the database (``flow/eco/changes.txt``), and sign-off's equivalence check against that netlist
 shows that no other register changed.
 

@@ -8,11 +8,11 @@
 +  logic         read_only;
 +  logic         refused;
 +  logic         error_first_q;
-+  logic         error_second_q;
++  logic         hresp_q;
    logic         write_conf_q;
    logic         write_residual_q;
    logic [7:0]   conf_threshold_q;
-@@ -75,15 +80,30 @@
+@@ -75,15 +80,32 @@
    logic [15:0]  model_count_q;
    logic         model_received_q;
  
@@ -31,18 +31,20 @@
 +  assign refused = transfer & (~mapped | (hwrite & read_only));
 +
 +  // Answer a refused transfer with the two-cycle ERROR response
++  // hresp comes from a register of its own, so that, as on every other output, its clock-to-output delay has a
++  // single start and the block's timing model can hold it.
 +  always_ff @(posedge clock or negedge reset_n) begin
 +    if (!reset_n) begin
 +      error_first_q <= 1'b0;
-+      error_second_q <= 1'b0;
++      hresp_q <= 1'b0;
 +    end else begin
 +      error_first_q <= refused;
-+      error_second_q <= error_first_q;
++      hresp_q <= refused | error_first_q;
 +    end
 +  end
 +
 +  assign hreadyout = ~error_first_q;
-+  assign hresp = error_first_q | error_second_q;
++  assign hresp = hresp_q;
 +
    // Register the write strobes for the data phase
    always_ff @(posedge clock or negedge reset_n) begin

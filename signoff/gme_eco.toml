@@ -166,21 +166,20 @@ reason = "the test-mode bit changes only while the scanned domains are in reset 
 [frozen]
 start = "build/flow/gme_final.odb"
 keep = ["pins", "pin_order", "outline", "placement", "clock_tree"]
-except = ["eco12_*", "u_ahb.error_first_q$_DFF_PN0_", "u_ahb.error_second_q$_DFF_PN0_",
+except = ["eco12_*", "u_ahb.error_first_q$_DFF_PN0_", "hresp$_DFF_PN0_",
     "_60004_", "_60005_", "_60006_", "_60007_", "_60009_", "_60011_", "_60012_", "_60018_", "_60019_", "_70106_",
     "_70107_", "_70110_", "_70111_", "_70112_", "_70113_", "_70114_", "_70115_", "_70116_", "_70118_", "_70120_",
     "_70121_", "_70122_", "_70123_", "gme_16338", "gme_16354"]
 reason = "the ECO adds the ERROR response's cones, flops, port buffers and a leaf buffer of the fabric clock tree, and removes the gates that the new cones leave without loads"
 
 # ECO targets
-# The bounds come from the trial of the ECO on the build of release 1.1 (runs/eco_release_1_2.rst): 189 cells added,
-# 25 removed, none moved, and 369 nets rerouted, which are the 270 changed nets, 76 unchanged nets that the router
-# moved as neighbours and the 23 removed nets. The chain move that followed the trial adds one buffer and two nets.
-# Cells added allow ten antenna diodes more than the trial's 190, and nets rerouted 29 more unchanged nets
-# (about a tenth of the changed ones).
+# The bounds come from the trial of the ECO on the build of release 1.1 (runs/eco_release_1_2.rst): 179 cells added,
+# 25 removed, none moved, and 343 nets rerouted, which are the 260 changed nets, 60 unchanged nets that the router
+# moved as neighbours and the 23 removed nets. Cells added allow ten antenna diodes, since an earlier trial's route
+# added one, and nets rerouted allow 27 more unchanged neighbours, about a tenth of the changed nets.
 [[goal]]
 figure = "cells_added"
-max = 200
+max = 189
 
 [[goal]]
 figure = "cells_moved"
@@ -188,4 +187,4 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 400
+max = 370

@@ -7,6 +7,5 @@ u_tap.data_shift_q[28]
 u_tap.data_shift_q[29]
 # ERROR response
 u_ahb.error_first_q
-u_ahb.error_second_q
 hreadyout
 hresp

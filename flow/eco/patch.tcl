@@ -177,6 +177,11 @@ foreach root $cone_roots {
     lappend new_insts $inst
     lappend new_flops $inst
     [$inst findITerm D] connect [dict get $net_map $net]
+
+    # A new register that drives an output port directly reads no cone, so its output net is made here
+    if {![dict exists $net_map [dict get $pins Q]]} {
+        dict set net_map [dict get $pins Q] [new_net]
+    }
     [$inst findITerm Q] connect [dict get $net_map [dict get $pins Q]]
 }
 
@@ -243,12 +248,19 @@ foreach root $cone_roots {
 
 # Drive each changed output port from its cone through a port buffer at its pin
 # In release 1.1 these ports were tied, so their tie cells go.
-set removed {}
+# A new register named after an output port drives that port, which was tied as well.
+set port_roots {}
 foreach root $cone_roots {
-    lassign $root kind name net
-    if {$kind ne "port"} {
-        continue
+    lassign $root kind name net master pins
+    if {$kind eq "port"} {
+        lappend port_roots [list $name $net]
+    } elseif {$name in $new_registers && [$block findBTerm [dict get $pins Q]] ne "NULL"} {
+        lappend port_roots [list [dict get $pins Q] [dict get $pins Q]]
     }
+}
+set removed {}
+foreach root $port_roots {
+    lassign $root name net
     set port [$block findBTerm $name]
     set port_net [$port getNet]
     foreach iterm [$port_net getITerms] {
@@ -425,7 +437,9 @@ proc hook_up {flops pin neighbours} {
         incr ys $y
     }
     set place [list [expr {$xs / [llength $flops]}] [expr {$ys / [llength $flops]}]]
-    set nearest {}
+
+    # Rank the neighbours whose pin is driven by distance
+    set ranked {}
     foreach neighbour $neighbours {
         set net [[$neighbour findITerm $pin] getNet]
         if {$net eq "NULL"} {
@@ -435,33 +449,41 @@ proc hook_up {flops pin neighbours} {
         if {$driver eq "NULL" || [string match sg13g2_tie* [[[$driver getInst] getMaster] getName]]} {
             continue
         }
-        set length [distance $place [$neighbour getLocation]]
-        if {$nearest eq "" || $length < $nearest_distance} {
-            set nearest $neighbour
-            set nearest_distance $length
-        }
+        lappend ranked [list [distance $place [$neighbour getLocation]] $neighbour]
     }
-    if {$nearest eq ""} {
+    if {![llength $ranked]} {
         error "eco_patch: no driven $pin net among the neighbours"
     }
-    set net [[$nearest findITerm $pin] getNet]
-    set loads [expr {[llength [$net getITerms]] - 1}]
-    if {$loads + [llength $flops] > 8} {
+
+    # Take the nearest net with room, or else a copy of its driver on the driver's input net where that has room
+    set chosen ""
+    foreach entry [lsort -integer -index 0 $ranked] {
+        lassign $entry nearest_distance nearest
+        set net [[$nearest findITerm $pin] getNet]
+        set loads [expr {[llength [$net getITerms]] - 1}]
+        if {$loads + [llength $flops] <= 8} {
+            set chosen direct
+            break
+        }
         set driver [[$net getFirstOutput] getInst]
-        set master [$driver getMaster]
         set input ""
         foreach iterm [$driver getITerms] {
             if {[$iterm isInputSignal]} {
                 set input [$iterm getNet]
             }
         }
-        if {$input eq ""} {
-            error "eco_patch: [$driver getName] has no input"
+        if {$input ne "" && [llength [$input getITerms]] - 1 < 8} {
+            set chosen copy
+            break
         }
-        set input_loads [expr {[llength [$input getITerms]] - 1}]
-        if {$input_loads >= 8} {
-            error "eco_patch: $pin net [$net getName] is full and its driver's input net [$input getName] too"
-        }
+        puts "eco_patch: $pin net [$net getName] of [$nearest getName] is full and its driver's input net too, trying\
+            the next neighbour"
+    }
+    if {$chosen eq ""} {
+        error "eco_patch: every $pin net of the neighbours is full, and so is each driver's input net"
+    }
+    if {$chosen eq "copy"} {
+        set master [$driver getMaster]
         set buffer [odb::dbInst_create $block $master ${prefix}[string tolower $pin]_buffer]
         lappend new_insts $buffer
         set net [odb::dbNet_create $block ${prefix}[string tolower $pin]_net]
@@ -482,6 +504,7 @@ proc hook_up {flops pin neighbours} {
     }
     puts "eco_patch: $pin of the new flops on [$net getName], nearest neighbour [$nearest getName] [format %.1f [expr {$nearest_distance / 1000.0}]] um away"
 }
+
 hook_up $new_flops CLK $fabric
 hook_up $new_flops RESET_B $fabric
 hook_up $new_flops SCE $fabric
