@@ -14,6 +14,27 @@ corner and a worst hold slack of +0.036 ns at the fast corner. DRC and LVS are c
 capacitance or fanout limit. The clock insertion delay of ``test_clk`` in ``shift``, which release 1.0 missed at
 3.455 ns, reaches 2.824 ns against the specification's 3.0 ns.
 
+Release 1.2
+-----------
+
+Release 1.2 is a functional ECO on the routed database of release 1.1, and it is the release that you integrate.
+Its outline, pins, placement and clock tree are those of release 1.1, so every figure below that these fix holds
+for both. It differs from release 1.1 in these points:
+
+* The AHB slave answers a transfer to an unmapped word, and a write to a read-only register, with the two-cycle
+  ERROR response of AHB-Lite (Roanoke-GME interface, section "AHB-Lite registers"). ``hreadyout`` and ``hresp``
+  are driven from registers through strength-4 port buffers, as every other output. In release 1.1 both were
+  tied, and the fabric's ``hready`` never saw a wait state.
+* The ID register reads 0x474D4502 and IDCODE reads 0x20C4E001.
+* Chains 0 and 1 are one flip-flop longer (see Scan).
+* The hand-off views of release 1.2 are written by ``make eco-views`` into ``build/eco/views``. They add antenna
+  figures to the LEF, power and ground pins and a typical corner to the Liberty views, and a typical-corner SPEF,
+  and each Liberty arc is compared with flat timing (see Hand-off views).
+
+The ECO added 179 cells and removed 25, moved none, and rerouted 343 nets, of which 260 were changed by the ECO,
+23 were removed and 60 were unchanged neighbours that the router moved (runs/eco_release_1_2.rst). Timing, drop
+and the clock insertion delays are those of release 1.1 within the figures that the ECO record gives.
+
 Outline
 -------
 
@@ -289,7 +310,8 @@ boundary-scan register.
 ============= ====== ====== ===========================================================================
 instruction   code   length data register
 ============= ====== ====== ===========================================================================
-IDCODE        0001   32     0x10C4E001 (version 1, part number 0x0C4E, manufacturer field zero)
+IDCODE        0001   32     0x20C4E001 (version 2, part number 0x0C4E, manufacturer field zero; release
+                                   1.1: 0x10C4E001)
 BIST_CONTROL  0010   2      bit 0 run, bit 1 port select (0 BIST port, 1 functional port)
 BIST_STATUS   0011   131    done, fail flags and first failing addresses (see Memory BIST)
 TEST_MODE     0100   1      bit 0 scan mode
@@ -301,22 +323,26 @@ BIST_CONTROL and TEST_MODE capture their current value in Capture-DR and take th
 Scan
 ~~~~
 
-All 5,488 flip-flops of the core and fabric domains are on 16 chains of 343 flip-flops each, from ``scan_in[n]`` to
-``scan_out[n]``. The TAP controller, its instruction register and TEST_MODE are not on the chains, so they keep scan
-mode through shift. The chains were traced by ``make scan-chains`` on the build of the release run, the clean
-``make signoff`` of commit 2450c2a, and ``make scan-shift`` shifted 1,843 cycles through all of them on that build's
-final netlist and compared 1,484 bits of each chain with
-what went in.
+All 5,490 flip-flops of the core and fabric domains are on 16 chains, from ``scan_in[n]`` to ``scan_out[n]``. The
+TAP controller, its instruction register and TEST_MODE are not on the chains, so they keep scan mode through
+shift. The ECO of release 1.2 put its two new fabric-clock flip-flops into chain 0's fabric segment and moved chain
+0's last core flip-flop to the head of chain 1, so chains 0 and 1 have 344 flip-flops and the others 343. In
+release 1.1 all 16 chains had 343. The chains of release 1.2 were traced by ``make eco-own-checks`` on the ECO's
+trial build, which also shifted every chain through its final netlist (runs/eco_release_1_2.rst). The figures of
+release 1.1 are from the build of its release run, the clean ``make signoff`` of commit 2450c2a, where
+``make scan-shift`` shifted 1,843 cycles through all chains and compared 1,484 bits of each chain with what went
+in.
 
 =========== ======== ================================ ===================================================
 chains      length   clock trees                      lockup latches
 =========== ======== ================================ ===================================================
-0           343      fabric, then core                ``scan_lockup_0``, after the 261st flip-flop
-1 to 15     343      core                             none
+0           344      fabric, then core                ``scan_lockup_0``, after the 263rd flip-flop
+1           344      core                             none
+2 to 15     343      core                             none
 =========== ======== ================================ ===================================================
 
-The lockup latch adds no shift cycle, so 343 cycles of ``test_clk`` load every chain. At 25 MHz a load takes
-13.72 us. To run scan patterns:
+The lockup latch adds no shift cycle, so 344 cycles of ``test_clk`` load every chain (343 in release 1.1). At
+25 MHz a load takes 13.76 us. To run scan patterns:
 
 #. Hold ``core_clk``, ``hclk``, ``test_clk`` and ``scan_en`` low, and hold ``core_rst_n`` and ``hresetn`` low.
 #. Reset the TAP with ``trst_n``, then load TEST_MODE with 1 (instruction 0100). The clock multiplexers now select
@@ -456,6 +482,76 @@ states each. ``make mbist-netlist``, among the own checks of that run, counted 5
 
 Hand-off views
 --------------
+
+The hand-off views belong to release 1.2. ``make eco-views`` writes them into ``build/eco/views`` from the ECO's
+final database and checks each one, and ``make views`` still writes release 1.1's views into ``build/views``. The
+figures in this section are from the ECO's trial on the build of release 1.1 (runs/eco_release_1_2.rst), where
+the steps took 26 minutes at three threads.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 9 16 25 28 22
+
+   * - view
+     - file
+     - made by
+     - checked
+     - not checked
+   * - GDS
+     - ``gme.gds``
+     - ``make eco-views`` copies ``gme_eco_final.gds`` of the ``eco-final`` stage.
+     - It is the file that the sign-off DRC and LVS of ``signoff/gme_eco.toml`` read.
+     - The SRAM macros are black boxes to both decks.
+   * - abstract LEF
+     - ``gme.lef``
+     - ``flow/eco/views_lef.tcl`` writes it from ``gme_eco_final.odb`` by query, and ``flow/eco/lef_antenna.py``
+       adds the antenna figures: ANTENNAGATEAREA on each input (the gate area that its net reaches inside the
+       block), ANTENNADIFFAREA on each output (its driver's and diodes' diffusion), and ANTENNAPARTIALMETALAREA
+       and ANTENNAPARTIALCUTAREA per layer for the wiring on the pin's net inside the block.
+     - ``scripts/check_lef.py --antenna`` passes it, with the checks of release 1.1 below, and fails on a signal
+       pin without antenna figures, as it does on release 1.1's LEF (112 inputs and 86 outputs).
+     - 26 inputs that no cell reads (``haddr[1:0]``, ``hsize``, ``htrans[0]``, ``hwdata[31:12]``) carry a gate
+       area of 0, so their nets at the top must be protected like any net that ends at a wire.
+   * - netlist
+     - ``gme.v``
+     - ``make eco-views`` copies ``gme_eco_final.v``.
+     - Sign-off of ``signoff/gme_eco.toml`` simulates it (``gatesim``) and proves it equivalent to the patched
+       RTL's synthesis (``equiv``) and to the patched RTL (``rtl``).
+     - ``make eco-views`` itself does not simulate this file.
+   * - scan chains
+     - ``gme_scan_chains.txt``
+     - ``scripts/chain_definition.tcl`` (``make eco-chain-definition``).
+     - The script traces the 16 chains in the database and fails on a broken chain.
+     - It was not replayed (``make chain-replay`` reads release 1.1's definition unless ``CHECK_DEFINITION``
+       names another).
+   * - SPEF
+     - ``gme_slow.spef``, ``gme_typ.spef``, ``gme_fast.spef``
+     - ``flow/eco/views_spef.tcl`` extracts once with the kit's rules and scales the capacitance to each corner
+       (1.12, 1.0 and 0.88).
+     - The typical file is the nominal extraction.
+     - The files were not compared with the sign-off extraction in this release.
+   * - Liberty
+     - ``gme_MODE_CORNER.lib`` for ``func``, ``shift`` and ``mbist`` at ``slow``, ``typ`` and ``fast``
+     - ``flow/eco/views.tcl`` runs one OpenROAD session per mode and corner with that corner's cells alone and
+       runs ``write_timing_model`` without the SDC's driving cells and port loads, so that neither is counted
+       again at the top. VDD and VSS are ``pg_pin`` groups with a ``voltage_map``.
+     - ``flow/eco/views_check.tcl`` checks each view as for release 1.1. ``flow/eco/compare_views.tcl`` times the
+       flat routed netlist with its SPEF in every mode at the slow and fast corners, under the boundary
+       conditions that the model assumes, and compares every setup, hold and clock-to-output arc with the view.
+       All 664 arcs in ``func`` and ``mbist`` and 668 in ``shift`` lie within the tolerance of 5 ps, the worst
+       at 1.6 ps (``scan_out[12]``). The tolerance allows for the wire resistance between a port's driver and
+       its pin, which the model leaves out (at most 2.2 ps at 20 fF), twice over.
+     - The typical views are not compared with flat timing. The arcs carry no OCV derate, so your own derate
+       applies to them, and on release 1.1's build flat timing with the 5% derate read input setup up to 289 ps
+       and hold up to 200 ps worse than the view.
+   * - SDC
+     - ``gme_func.sdc``, ``gme_shift.sdc``, ``gme_mbist.sdc``
+     - ``flow/eco/views.tcl`` writes each with ``write_sdc`` in its mode's slow session.
+     - OpenSTA reads each on ``gme.v`` without a warning.
+     - As for release 1.1, each port budget refers to a register chosen at the slow corner.
+
+Views of release 1.1
+~~~~~~~~~~~~~~~~~~~~
 
 ``make views`` writes the views into ``build/views`` from the final database and checks them. The Liberty views
 are written without the block's own driving cell on its inputs, because ``write_timing_model`` counts that cell

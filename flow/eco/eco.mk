@@ -93,6 +93,19 @@ eco-own-checks: eco-final eco-chain-definition
 eco-own-checks-fails: eco-final eco-chain-definition
 	$(MAKE) --no-print-directory own-checks-fails $(ECO_CHECK_SETTINGS) THREADS=$(THREADS)
 
+# Setup and hold slack of hreadyout and hresp on a sign-off run's extraction of the ECO database
+ECO_PORTS_SIGNOFF ?= build/signoff/gme_eco
+.PHONY: eco-ports
+eco-ports: eco-final
+	@for mode in func mbist; do \
+	    for corner in slow:slow_1p08V_125C fast:fast_1p32V_m40C; do \
+	        $(ECO_ENV) MODE=$$mode CORNER=$${corner%%:*} SPEF=$(ECO_PORTS_SIGNOFF)/parasitics/$${corner#*:}.spef \
+	            openroad -threads 2 -exit flow/eco/ports.tcl > $(LOGS)/eco-ports-$$mode-$${corner%%:*}.log 2>&1 \
+	            || { tail -n 5 $(LOGS)/eco-ports-$$mode-$${corner%%:*}.log; exit 1; }; \
+	        grep "^eco_ports:" $(LOGS)/eco-ports-$$mode-$${corner%%:*}.log; \
+	    done; \
+	done
+
 # The route comparison must fail when it is not told which nets the ECO changed
 .PHONY: eco-rerouted-fails
 eco-rerouted-fails: eco-final

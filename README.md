@@ -16,14 +16,26 @@ on the edges. `make overview-picture` draws it from the final DEF.
 
 ## Status
 
+Release 1.2 is release 1.1 with a functional ECO on its routed database. The AHB slave answers a transfer to an
+unmapped word, and a write to a read-only register, with the two-cycle ERROR response, and the ID register and
+IDCODE carry revision 2 (0x474D4502 and 0x20C4E001). The RTL, bench and model changes are patches in `eco/`, and
+the ECO is a set of scripted stages (`flow/eco/`) on release 1.1's final database, with its own sign-off
+configuration, `signoff/gme_eco.toml`. The hand-off views belong to release 1.2 (`make eco-views`, in
+`build/eco/views`). runs/eco_release_1_2.rst records the ECO.
+
+**Release 1.2 is not yet signed off.** Its trial on the rebuilt database of release 1.1 passed every check of
+`signoff run signoff/gme_eco.toml` that had ended when this was written, its own checks and its views, with the
+same slack as release 1.1 in every mode. The release run, one `make signoff` from a clean checkout that signs off
+both releases, had not ended.
+
 **Release 1.1 is commit 2450c2a, and it is signed off.** Its `make signoff`, from a clean checkout into an empty
 build folder at the pinned 8 threads (runs/closure.rst), ended `SIGNOFF PASS` for `gme` in `func`, `shift` and
 `mbist`, and every own check of the project passed. Setup is met by 0.046 ns at the slow corner and hold by
 0.036 ns at the fast corner, DRC and LVS are clean, and no pin is over a slew, capacitance or fanout limit. The
 scan clock reaches its latest register 2.824 ns after the `test_clk` pin, inside the 3.0 ns target. The release
 bars of `signoff run --release` on the same build passed as well:
-`SIGNOFF PASS gme: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults`. The commits after it change
-only documents and the project's own pending list, which is now empty and is read by no check.
+`SIGNOFF PASS gme: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults`. `make` still rebuilds
+release 1.1 exactly, because the ECO changes none of its RTL, bench, model, cases or flow scripts.
 
 Release 1.0 (commit 1c87843) missed the insertion target in `shift` (3.455 ns). Three changes to the flow closed it
 and gave setup more margin:
@@ -41,6 +53,22 @@ The RTL was frozen at commit 00f7a25 and changed once after it, at commit e78de6
 specification's "RTL freeze"). The outline is the frozen die of 2,060.64 x 1,474.20 um (3.038 mm2).
 
 ## Targets
+
+### Release 1.2
+
+Measured in the ECO's trial on the rebuilt database of release 1.1 (runs/eco_release_1_2.rst). Every target that
+the ECO does not touch stands as release 1.1 measured it below.
+
+| target | specification | measured | run |
+|---|---|---|---|
+| core clock | 118 MHz, setup and hold met in every mode at slow and fast corners | met: setup +0.046 ns (slow, `func` and `mbist`), +0.246 ns (`shift`); hold +0.036 ns (fast) | `signoff/gme_eco.toml` `slack`, runs/eco_release_1_2.rst |
+| north budget of `hreadyout`, `hresp` | 5.5 ns in `func` and `mbist` | met: setup +3.336 and +3.372 ns (slow), hold +0.211 ns or more (fast) | `make eco-ports` |
+| ECO size | cells moved 0; cells added and nets rerouted at most the goals set from the trial | 179 cells added (goal 189), 25 removed, 0 moved, 343 nets rerouted (goal 370), no unchanged net detoured | sign-off `frozen` and `goals`, `make eco-rerouted` |
+| scan | 16 chains within one flop, lockup latch at each clock change | 2 x 344 and 14 x 343, one lockup latch; shift and four-state simulations pass | `make eco-own-checks` |
+| bench | self-checking, mutants and coverage | 12 runs pass; 26 of 30 and 18 of 20 mutants, the same survivors as release 1.1 | `make eco-bench` |
+| hand-off views | checked as for release 1.1, with antenna figures, power pins, a typical corner and arcs within 5 ps of flat timing | all pass; worst arc 1.6 ps from flat timing | `make eco-views` |
+
+### Release 1.1
 
 Measured in the release run of commit 2450c2a unless a row says otherwise.
 
@@ -64,14 +92,20 @@ Measured in the release run of commit 2450c2a unless a row says otherwise.
 
 These were not done or stay weak, and none of them fails a check:
 
-* The incremental ECO plans new guides for the dropped nets with a full global route. In the run of commit f563cae
-  it detoured three nets at histogram 0's pins, and the release run needed all three rounds of the last pass.
+* Release 1.1's incremental ECO plans new guides for the dropped nets with a full global route. In the run of
+  commit f563cae it detoured three nets at histogram 0's pins, and the release run needed all three rounds of the
+  last pass. Release 1.1's passes stay as they are, so that `make` rebuilds it exactly; the ECO of release 1.2
+  keeps every unchanged net's wires.
 * Setup is met by 46 ps at the slow corner. The repair stops at a 20 ps margin, so the worst paths end close to
   zero by design.
-* The hand-off Liberty arcs were not compared with flat timing of a top, and there are no views at the typical
-  corner.
-* The chain replay checks shifting only, not capture, and runs without cell delays.
-* The abstract LEF carries no antenna figures (integration notes, "Hand-off views").
+* The views of release 1.1 carry no antenna figures and no typical corner, and their clock-to-output arcs are
+  22 to 34 ps late, because the SDC's port load is counted into them. Release 1.2's views fix all three.
+* The Liberty arcs carry no OCV derate, and the typical-corner views are not compared with flat timing.
+* The chain replay checks shifting only, not capture, and runs without cell delays. It was not run on release
+  1.2's definition.
+* Mutant draws with other seeds (`signoff run ... --only mutants --seed 2` to 6) catch 23 to 25 of their 30
+  mutants over all modules, under the bar of 26. Their survivors lie in logic that release 1.2 does not change
+  and have no better test yet (doc/verification.rst).
 
 ## Using the repository
 
@@ -85,9 +119,15 @@ included, because the placer, resizer and router repeat their results exactly on
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: reference model self-test, the bench and mutants through `signoff`, the flow through scan stitching, the floorplan check and its failure test, and `signoff --early` on the placed design |
+| `make ci` | the test command: both releases' model self-tests, both benches with coverage and mutants through `signoff`, the flow through scan stitching, the floorplan check and its failure test, and `signoff --early` on the placed design |
 | `make ci-flow` | synthesis, floorplan, scan replacement, power grid, placement, scan stitching and timing by mode |
-| `make signoff` | rebuilds from a clean checkout to GDS and the hand-off views, runs `signoff run signoff/gme.toml --record` and the project's own checks, and fails if either fails |
+| `make signoff` | rebuilds release 1.1 from a clean checkout to GDS and its views, then the ECO of release 1.2 and its views, runs `signoff run --record` on `signoff/gme.toml` and `signoff/gme_eco.toml` and the project's own checks on both databases, and fails if any fails (logs in `build/signoff/*.log`) |
+| `make eco-final` | the ECO of release 1.2 on release 1.1's final database: patched copy (`make eco-source`), synthesis, cones, patch, route, final database and GDS in `build/eco` |
+| `make eco-views` | the hand-off views of release 1.2 in `build/eco/views`, each checked, with the Liberty arcs compared with flat timing |
+| `make eco-own-checks` | the own checks on the ECO database, with release 1.2's identifiers; `make eco-own-checks-fails` shows each failing |
+| `make eco-rerouted` | every unchanged net's route against release 1.1; `make eco-rerouted-fails` shows it failing |
+| `make eco-bench`, `make eco-model-test` | the patched bench through `signoff` with coverage and mutants, and the patched model's self-test |
+| `make eco-ports` | setup and hold slack of `hreadyout` and `hresp` on a sign-off run's extraction |
 | `make views` | the hand-off views in `build/views`, each checked as the integration notes describe: GDS, abstract LEF, netlist, chain definition, SPEF per corner, Liberty per mode and corner, SDC per mode |
 | `make own-checks` | the project's own checks on the final database: scan chains, scan shift, four-state reset, clock insertion delay, hold buffers, power runs, floorplan and the netlist memory BIST; `make own-checks-fails` shows each failing on a broken copy |
 | `make chain-replay` | replays the hand-off chain definition on the final netlist (doc/verification.rst); `make chain-replay-fails` shows it failing on broken copies |
@@ -104,13 +144,14 @@ are unchanged.
 
 | folder | contents |
 |---|---|
-| `rtl/` | the SystemVerilog RTL, one module per file, top `gme` |
-| `tb/` | the self-checking top-level testbench, written from the specification |
-| `model/` | the bit-exact reference model and the generator of the test cases |
+| `rtl/` | the SystemVerilog RTL of release 1.1, one module per file, top `gme` |
+| `tb/` | the self-checking top-level testbench of release 1.1, written from the specification |
+| `model/` | the bit-exact reference model of release 1.1 and the generator of the test cases |
+| `eco/` | the patches of release 1.2 to the RTL, bench and model, which `make eco-source` applies to a copy |
 | `tests/cases/` | generated stimulus and expected seed-port output |
 | `constraints/` | SDC of the `func`, `shift` and `mbist` modes |
-| `flow/` | Yosys and OpenROAD scripts, one per stage |
+| `flow/` | Yosys and OpenROAD scripts, one per stage, and in `flow/eco/` the ECO stages and views of release 1.2 |
 | `scripts/` | the project's own checks and hand-off scripts: floorplan, scan chains and their definition, scan shift, four-state simulation, clock insertion, hold buffers, power and drop by mode, hand-off timing, netlist memory BIST |
-| `signoff/` | the sign-off configuration, the locked limits and the pending list |
+| `signoff/` | the sign-off configurations of release 1.1 (`gme.toml`) and release 1.2 (`gme_eco.toml`), the locked limits and the pending list |
 | `doc/` | specification, interface, integration notes, verification plan and design review |
 | `runs/` | the table of runs, a record of each run that decided something, the hand-off records and the layout pictures |
