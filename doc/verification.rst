@@ -292,3 +292,10 @@ step adder and the reset of ``u_ingest.long_q``) have no better test yet.
 The patched model's self-test (``make eco-model-test``) checks the response and read data of every word address,
 read and written, and the register reset values. It fails on a copy whose RESIDUAL_THRESHOLD is read-only and on
 a copy that keeps release 1.1's ID.
+
+The own checks run on the ECO database with ``make eco-own-checks``, which gives them release 1.2's identifiers,
+patched sources, sign-off configuration and chain definition. The floorplan check reads release 1.1's placed
+database, which the ECO keeps, together with the ECO's scripts. In the ECO's trial on the rebuilt database of
+release 1.1 every check passed (runs/eco_release_1_2.rst). The four-state reset bench and the netlist BIST bench
+read the expected IDCODE and AHB ID as plusargs, and ``make own-checks-fails`` and ``make eco-own-checks-fails``
+also run each of them with the other release's identifiers, which must fail.

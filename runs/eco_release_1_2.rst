@@ -88,6 +88,23 @@ left the detailed router at 18 violations from its 28th to its 50th iteration, w
 full global route with the standing wires kept reached zero violations in six iterations. The logs of that trial
 were not kept, and its figures are those that the route script's comment records.
 
+Sign-off
+--------
+
+``signoff run signoff/gme_eco.toml --record`` on the trial's build (5 threads, 84 minutes)::
+
+    PASS  equiv        6 of 6 items passed, 256 s
+    PASS  frozen       6 of 6 items passed, 263 s
+    PASS  slack        63 of 63 items passed, 923 s
+    PASS  lvs          13 of 13 items passed, 1835 s
+    PASS  gatesim      24 of 24 items passed, 2358 s
+    PASS  drc          3 of 3 items passed, 5058 s
+    PASS  goals        5 of 5 items passed, 0 s
+    SIGNOFF PASS gme-eco: 30 passed; not applicable: rebuilt, levels, faults, record
+
+The run's figures went into runs/signoff.csv under ``gme-eco``. Cell area rose by 1,293 um2 to 778,439 um2
+(58.0% utilization as before), power in the parallel BIST run is 93.9 mW, and the static drop is 0.42%.
+
 Frozen figures and goals
 ------------------------
 

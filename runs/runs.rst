@@ -226,3 +226,12 @@ extracted ones after routing. DRC counts are the router's own markers; sign-off'
      - 0 router; 0 at sign-off
      - 777,146
      - closure.rst, handoff_timing.rst
+   * - release 1.2 trial, ECO of commit 8e17015 on the rebuilt database of release 1.1
+     - sign-off
+     - +0.046 (sign-off)
+     - 0 (sign-off)
+     - +0.036 (sign-off, func, fast)
+     - 0
+     - 0 router; 0 at sign-off
+     - 778,439
+     - eco_release_1_2.rst

@@ -18,3 +18,22 @@ gme,setup_slack_ns,0.04639
 gme,synth_cells,45892
 gme,timed_endpoints,50984
 gme,wire_length_um,3.11143e+06
+gme-eco,bench_cycles,114487
+gme-eco,bench_mbist_end_ns,54198.2
+gme-eco,bench_mbist_start_ns,9053.1
+gme-eco,bench_model_latency_cycles,29204
+gme-eco,bench_workload_end_ns,972966
+gme-eco,bench_workload_start_ns,3261
+gme-eco,cell_area_um2,778439
+gme-eco,core_area_um2,3.01659e+06
+gme-eco,die_area_um2,3.0378e+06
+gme-eco,excepted_endpoints,1380
+gme-eco,exceptions,15
+gme-eco,hold_slack_ns,0.03609
+gme-eco,max_delays_ns,48.47
+gme-eco,period_ns,8.47
+gme-eco,power_mw,93.8692
+gme-eco,setup_slack_ns,0.04639
+gme-eco,synth_cells,46107
+gme-eco,timed_endpoints,51010
+gme-eco,wire_length_um,3.11784e+06
