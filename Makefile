@@ -180,9 +180,9 @@ chain-definition: final
 
 # Rebuild from a clean tree to GDS, release 1.1 and then the ECO of release 1.2, and run the sign-off and the
 # project's own checks on both
-# Release 1.1's sign-off and own checks run beside the ECO's build, and the ECO's sign-off and own checks after
-# both. Each runs whatever the others' verdicts, and the target fails if any failed. Their logs are in
-# build/signoff/*.log.
+# Release 1.1's sign-off and own checks run beside the ECO's build, and the ECO's sign-off and own checks start as
+# soon as the ECO is built, without waiting for release 1.1's. Each runs whatever the others' verdicts, and the
+# target fails if any failed. Their logs are in build/signoff/*.log.
 SIGNOFF_LOGS := build/signoff
 signoff:
 	$(MAKE) clean
@@ -196,15 +196,14 @@ signoff:
 	    echo $$? > $(SIGNOFF_LOGS)/own_checks_1_1.status ) & \
 	$(MAKE) eco-final eco-rerouted eco-views THREADS=$(THREADS) > $(SIGNOFF_LOGS)/build_1_2.log 2>&1; \
 	echo $$? > $(SIGNOFF_LOGS)/build_1_2.status; \
-	wait; \
 	if [ "$$(cat $(SIGNOFF_LOGS)/build_1_2.status)" = 0 ]; then \
 	    echo "signoff: release 1.2 sign-off and own checks"; \
 	    ( signoff run signoff/gme_eco.toml -j $(THREADS) --record > $(SIGNOFF_LOGS)/signoff_1_2.log 2>&1; \
 	        echo $$? > $(SIGNOFF_LOGS)/signoff_1_2.status ) & \
 	    ( $(MAKE) eco-own-checks THREADS=$(THREADS) > $(SIGNOFF_LOGS)/own_checks_1_2.log 2>&1; \
 	        echo $$? > $(SIGNOFF_LOGS)/own_checks_1_2.status ) & \
-	    wait; \
 	fi; \
+	wait; \
 	for part in signoff_1_1 own_checks_1_1 build_1_2 signoff_1_2 own_checks_1_2; do \
 	    if [ "$$(cat $(SIGNOFF_LOGS)/$$part.status 2>/dev/null)" = 0 ]; then result=passed; else result=FAILED; status=1; fi; \
 	    echo "signoff: $$part $$result, last lines of $(SIGNOFF_LOGS)/$$part.log:"; \

@@ -7,7 +7,8 @@ patched copy with the frozen synthesis script, copies the fan-in cones of the ch
 ``build/flow/gme_final.odb``, places and stitches the new cells, routes the changed nets with every other wire
 kept, and writes the database, netlist and GDS into ``build/eco``. The figures below are from the trial of the
 ECO scripts of commit 8e17015 on the build of release 1.1 that ``make final`` rebuilt at 8 threads, and from the
-sign-off run of ``signoff/gme_eco.toml`` on it.
+sign-off run of ``signoff/gme_eco.toml`` on it. The release run at the end rebuilt both releases from a clean
+checkout and gave the same databases.
 
 Patch and cones
 ---------------
@@ -170,6 +171,44 @@ Faults found on the way
 * After the change above the new flops were placed elsewhere, and the scan-enable net of their nearest neighbour
   was full, as was its driver's input net. The patch now takes the nearest neighbour whose net or driver input has
   room.
+
+Release run
+-----------
+
+``make signoff`` was started from a clean checkout into an empty build folder at 8 threads. The checkout was
+cloned at commit 14bb45e and fast-forwarded twice while release 1.1 was being rebuilt: to 4b02734 during its
+detailed route and to 8e17015 during its last incremental pass. Those commits change only the ECO's route and
+patch scripts, its RTL patch, target list and sign-off configuration, and the specification. No release 1.1 stage
+reads these files, so every file that the run read had the content of commit 8e17015.
+
+The run built release 1.1, its views and the ECO of release 1.2 with its views (``build_1_2`` passed, every
+Liberty arc within 5 ps of flat timing). Release 1.1's sign-off and own checks ran beside the ECO's build. The
+target would then have waited for release 1.1's sign-off before it started the ECO's, and the two would not have
+ended in the time left, so ``make signoff`` was stopped once the ECO was built. Its release 1.1 sign-off went on
+to the end, and the checks of release 1.2 were started by hand on the same build: ``make eco-own-checks`` in the
+same checkout, and ``signoff run signoff/gme_eco.toml --release`` from a checkout of commit 8fa2045, which adds
+only records and documents and the ``eco-ports`` target. Its ``record`` check compared the run with the trial's
+figures in runs/signoff.csv and passed.
+
+=================================================== ==================================================================
+part                                                result
+=================================================== ==================================================================
+release 1.1 sign-off (``--record``)                 ``SIGNOFF PASS gme: 28 passed; not applicable: lock, frozen,
+                                                    rebuilt, levels, faults, record``; its figures equal
+                                                    runs/signoff.csv
+release 1.1 own checks                              ``own-checks: PASS``
+release 1.2 build and views                         passed
+release 1.2 sign-off (``--release``)                ``SIGNOFF PASS gme-eco: 30 passed; not applicable: lock,
+                                                    rebuilt, levels, faults``
+release 1.2 own checks                              ``own-checks: PASS``
+=================================================== ==================================================================
+
+The ECO of the release run equals the trial's: the change list, the route comparison and the netlist are
+identical, and so is the DEF apart from its header. The release sign-off read 179 cells added, 25 removed, none
+moved and 343 nets rerouted, setup +0.046 ns and hold +0.036 ns, and no DRC violation. What this run did not give
+is one ``make signoff`` that ran to its end at a single commit. Since this run, ``make signoff`` starts the ECO's
+sign-off and own checks as soon as the ECO is built, beside release 1.1's, which shortens it by the length of
+release 1.1's sign-off (75 minutes here). That version of the target has not been run yet.
 
 The layout picture is not redrawn. The 179 new cells lie within a few tens of um of the AHB slave's registers,
 which is below one pixel of the picture in runs/overview.png.

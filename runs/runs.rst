@@ -235,3 +235,12 @@ extracted ones after routing. DRC counts are the router's own markers; sign-off'
      - 0 router; 0 at sign-off
      - 778,439
      - eco_release_1_2.rst
+   * - release 1.2, clean checkout of commit 8e17015 (ECO checks by hand after make signoff was stopped)
+     - sign-off
+     - +0.046 (sign-off)
+     - 0 (sign-off)
+     - +0.036 (sign-off, func, fast)
+     - 0
+     - 0 router; 0 at sign-off
+     - 778,439
+     - eco_release_1_2.rst
