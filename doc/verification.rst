@@ -282,12 +282,18 @@ whose design names the frozen RTL with the patched bench, five runs fail: ``mbis
 the ID register (159 errors), and ``reset_core``, ``resets`` and ``reset_tap`` on the missing ERROR responses.
 
 The sign-off command's mutant draw holds three mutants of the AHB slave, which the ``registers`` run catches. To
-reach the new logic, the draw was repeated with ``--seed`` 2, 3 and 4. Those draws hold eight more mutants of the
-AHB slave, among them ``hwrite & read_only`` stuck at 0 in the refusal of a transfer, and the ``registers`` run
-catches or hangs on every one. The same draws also found survivors outside the AHB slave, in logic that release
-1.2 does not change. The draws of seeds 2, 3 and 4 catch 24, 23 and 24 of their 30 mutants over all modules,
-under the bar of 26, and these survivors (among them bits of the dividers' overflow compare, the verify array's
-step adder and the reset of ``u_ingest.long_q``) have no better test yet.
+reach the new logic, the draw was repeated with ``--seed`` 2 to 6 (``signoff run signoff/gme_eco.toml --only
+mutants --seed N``). These draws ran on the first version of the patch, in which ``hresp`` was the OR of a
+first-cycle and a second-cycle register, and were not repeated after ``hresp`` got its own register. They hold 13
+more mutants of the AHB slave, among them ``hwrite & read_only`` stuck at 0 in the refusal of a transfer and
+``hready`` inverted in the transfer decode. The ``registers`` and ``mbist`` runs catch or hang on 12 of them. The
+survivor is number 11 of seed 5, bit 10 of ``snapshot_field_q`` inverted at the register's output, with which the
+``registers`` run passes. Its cause was not examined, and it has no better test yet.
+
+The same draws found survivors outside the AHB slave, in logic that release 1.2 does not change. The draws of
+seeds 2 to 6 catch 24, 23, 24, 25 and 25 of their 30 mutants over all modules, under the bar of 26. These
+survivors (among them bits of the dividers' overflow compare, the verify array's step adder and the reset of
+``u_ingest.long_q``) have no better test yet.
 
 The patched model's self-test (``make eco-model-test``) checks the response and read data of every word address,
 read and written, and the register reset values. It fails on a copy whose RESIDUAL_THRESHOLD is read-only and on

@@ -111,9 +111,10 @@ These were not done or stay weak, and none of them fails a check:
 * The Liberty arcs carry no OCV derate, and the typical-corner views are not compared with flat timing.
 * The chain replay checks shifting only, not capture, and runs without cell delays. It was not run on release
   1.2's definition.
-* Mutant draws with other seeds (`signoff run ... --only mutants --seed 2` to 6) catch 23 to 25 of their 30
-  mutants over all modules, under the bar of 26. Their survivors lie in logic that release 1.2 does not change
-  and have no better test yet (doc/verification.rst).
+* Mutant draws with other seeds (`signoff run ... --only mutants --seed 2` to 6, on the first version of the
+  ECO's patch) catch 23 to 25 of their 30 mutants over all modules, under the bar of 26. One survivor is in the AHB
+  slave (bit 10 of the MODEL_FIELD snapshot inverted at its output), and the rest lie in logic that release 1.2
+  does not change. None has a better test yet (doc/verification.rst).
 
 ## Using the repository
 
