@@ -304,4 +304,10 @@ patched sources, sign-off configuration and chain definition. The floorplan chec
 database, which the ECO keeps, together with the ECO's scripts. In the ECO's trial on the rebuilt database of
 release 1.1 every check passed (runs/eco_release_1_2.rst). The four-state reset bench and the netlist BIST bench
 read the expected IDCODE and AHB ID as plusargs, and ``make own-checks-fails`` and ``make eco-own-checks-fails``
-also run each of them with the other release's identifiers, which must fail.
+also run each of them with the other release's identifiers, which must fail. On the ECO's trial database both
+failed with release 1.1's identifiers, as they must (``reset_x: FAIL IDCODE reads 20c4e001, expected 10c4e001``
+and ``mbist_netlist: FAIL`` on the IDCODE), and the scan-chain, chain-definition, scan-shift, four-state reset,
+insertion-delay and netlist BIST checks each failed their broken copies. The hold-buffer check's broken copy, into
+which the fault script inserts delay cells one at a time until they pass 12% of the cell area, had not been
+written after two hours on one thread and was stopped, so that check and the power checks' failure tests were not
+run on the ECO database.
