@@ -82,12 +82,15 @@ switch $fault {
     }
     hold {
         # Add hold cells on scan data, functional data and macro inputs until they pass 12% of the cell area
+        # The cell area leaves out fill, decap and tap cells, as the hold-buffer check does. With them counted, a
+        # filled database needed more hold cells than it has sinks, and the loop never ended.
         set dbu [$block getDefUnits]
         set total 0.0
         set sinks [dict create shift {} capture {} macro_input {}]
         foreach inst [$block getInsts] {
             set master [$inst getMaster]
-            if {![$master isBlock]} {
+            if {![$master isBlock] && ![$master isFiller] && ![regexp {^sg13g2_(fill|decap)} [$master getName]] &&
+                    [$master getType] ni {CORE_WELLTAP CORE_SPACER ENDCAP}} {
                 set total [expr {$total + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
             }
             if {[string match sg13g2_sdf* [$master getName]]} {
@@ -107,7 +110,14 @@ switch $fault {
         set added 0.0
         set count 0
         set index 0
+        set sink_count [expr {[llength [dict get $sinks shift]] + [llength [dict get $sinks capture]] +
+                              [llength [dict get $sinks macro_input]]}]
         while {$added < 0.12 * ($total + $added)} {
+            if {$count >= $sink_count} {
+                puts "inject_fault: FAIL $count hold cells on every sink reach [format %.2f%% \
+                    [expr {100.0 * $added / ($total + $added)}]] of the cell area, not 12%"
+                exit 1
+            }
             set class [lindex {shift capture macro_input} [expr {$index % 3}]]
             set pins [dict get $sinks $class]
             set pin [lindex $pins [expr {$index / 3}]]
