@@ -262,7 +262,9 @@ every word above MODEL_FIELD is unmapped, and only CONF_THRESHOLD and RESIDUAL_T
        MODEL_T and reads of two unmapped aliases of it take no snapshot, and IDLE, BUSY and unselected transfers
        to mapped and unmapped words get OKAY. Mapped transfers presented in the first ERROR cycle are taken in
        the second, a mapped and a refused write changed to IDLE in the second cycle are never taken, and two
-       refused transfers back to back give two ERROR responses.
+       refused transfers back to back give two ERROR responses. After a snapshot of the second model, and again
+       after ``hresetn``, every readable register is read twice in back-to-back transfers, so each is read in
+       two consecutive ``hclk`` cycles.
    * - ``reset_core``
      - A refused write and a mapped read in the first ``hclk`` cycle after ``core_rst_n``, which does not reset
        the AHB slave.
@@ -287,8 +289,16 @@ mutants --seed N``). These draws ran on the first version of the patch, in which
 first-cycle and a second-cycle register, and were not repeated after ``hresp`` got its own register. They hold 13
 more mutants of the AHB slave, among them ``hwrite & read_only`` stuck at 0 in the refusal of a transfer and
 ``hready`` inverted in the transfer decode. The ``registers`` and ``mbist`` runs catch or hang on 12 of them. The
-survivor is number 11 of seed 5, bit 10 of ``snapshot_field_q`` inverted at the register's output, with which the
-``registers`` run passes. Its cause was not examined, and it has no better test yet.
+survivor was number 11 of seed 5, bit 10 of ``snapshot_field_q`` inverted at the register's output. Yosys reads
+that register's output both into the read multiplexer and into its own hold path, so with the mutant the bit
+toggles in every cycle without a snapshot and reads right in every other cycle. Every MODEL_FIELD read of the
+``registers`` run fell in a cycle in which it read right, since each single read takes the same number of
+cycles. The run now also reads every readable register twice back to back, after a snapshot and after
+``hresetn`` (table above). With that test, mutant 11 of seed 5 is caught by ``registers``, and the seed-5 draw
+catches 26 of 30 over all modules and 16 of 20 in control logic (``signoff run signoff/gme_eco.toml --only
+design,mutants --seed 5``, run on the current patch). The default draw of ``make eco-bench`` still catches 26 of
+30 and 18 of 20, with the same six survivors. That test was added after the commit of the release run of
+release 1.2 and is not part of its recorded bench.
 
 The same draws found survivors outside the AHB slave, in logic that release 1.2 does not change. The draws of
 seeds 2 to 6 catch 24, 23, 24, 25 and 25 of their 30 mutants over all modules, under the bar of 26. These
@@ -307,7 +317,13 @@ read the expected IDCODE and AHB ID as plusargs, and ``make own-checks-fails`` a
 also run each of them with the other release's identifiers, which must fail. On the ECO's trial database both
 failed with release 1.1's identifiers, as they must (``reset_x: FAIL IDCODE reads 20c4e001, expected 10c4e001``
 and ``mbist_netlist: FAIL`` on the IDCODE), and the scan-chain, chain-definition, scan-shift, four-state reset,
-insertion-delay and netlist BIST checks each failed their broken copies. The hold-buffer check's broken copy, into
-which the fault script inserts delay cells one at a time until they pass 12% of the cell area, had not been
-written after two hours on one thread and was stopped, so that check and the power checks' failure tests were not
-run on the ECO database.
+insertion-delay and netlist BIST checks each failed their broken copies. The hold-buffer check's broken copy at
+first never came: the fault script counted fill, decap and tap cells in the cell area, so on a filled database
+12% needed more delay cells than there are sinks (scan inputs, data inputs and macro inputs), and the loop never
+ended. The script now counts the cell area as the check does and stops with a failure once every sink has a
+delay cell. On the ECO database it inserts 6,501 delay cells and the check fails at 13.34% (limit 10%), and on
+release 1.1's final database 13.35%, each in about 15 seconds (``make hold-buffers-fails``). The power checks'
+failure tests read a test case and a missing activity file, not the database, and fail as they must. With that
+fix, ``make eco-own-checks-fails`` ran to its end on the ECO database of the main build (the trial's, identical to
+the release run's) and printed ``own-checks-fails: PASS, every check failed its bad input``. ``make
+own-checks-fails`` on release 1.1's final database was run only for the hold-buffer check after the fix.
