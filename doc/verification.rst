@@ -208,6 +208,10 @@ that the netlist does not have (the Icarus build stops), and on an unknown state
 ``make chain-replay-fails`` edits three copies of the definition in chain 3 and expects each to fail. The replay
 was run on the clean ``make signoff`` of commit 1c87843, each target taking about 3 minutes. ``make chain-replay`` on
 the build of the release run, the clean ``make signoff`` of commit 2450c2a, printed the same figures and passed.
+On release 1.2's definition and netlist (``CHECK_DB=build/eco/gme_eco_final.odb
+CHECK_DEFINITION=build/eco/views/gme_scan_chains.txt``, on the trial's ECO database, which equals the release
+run's), ``make chain-replay`` compared 16 chains of 343 to 344 flops and the lockup latch with no wrong bit and
+passed in 6 minutes, and ``make chain-replay-fails`` failed all three edited copies, as it must.
 
 .. list-table::
    :header-rows: 1
@@ -285,25 +289,60 @@ the ID register (159 errors), and ``reset_core``, ``resets`` and ``reset_tap`` o
 
 The sign-off command's mutant draw holds three mutants of the AHB slave, which the ``registers`` run catches. To
 reach the new logic, the draw was repeated with ``--seed`` 2 to 6 (``signoff run signoff/gme_eco.toml --only
-mutants --seed N``). These draws ran on the first version of the patch, in which ``hresp`` was the OR of a
-first-cycle and a second-cycle register, and were not repeated after ``hresp`` got its own register. They hold 13
-more mutants of the AHB slave, among them ``hwrite & read_only`` stuck at 0 in the refusal of a transfer and
-``hready`` inverted in the transfer decode. The ``registers`` and ``mbist`` runs catch or hang on 12 of them. The
-survivor was number 11 of seed 5, bit 10 of ``snapshot_field_q`` inverted at the register's output. Yosys reads
-that register's output both into the read multiplexer and into its own hold path, so with the mutant the bit
-toggles in every cycle without a snapshot and reads right in every other cycle. Every MODEL_FIELD read of the
-``registers`` run fell in a cycle in which it read right, since each single read takes the same number of
-cycles. The run now also reads every readable register twice back to back, after a snapshot and after
-``hresetn`` (table above). With that test, mutant 11 of seed 5 is caught by ``registers``, and the seed-5 draw
-catches 26 of 30 over all modules and 16 of 20 in control logic (``signoff run signoff/gme_eco.toml --only
-design,mutants --seed 5``, run on the current patch). The default draw of ``make eco-bench`` still catches 26 of
-30 and 18 of 20, with the same six survivors. That test was added after the commit of the release run of
-release 1.2 and is not part of its recorded bench.
+design,mutants --seed N``). The first time, these draws ran on the first version of the patch, in which ``hresp``
+was the OR of a first-cycle and a second-cycle register. They held 13 more mutants of the AHB slave, among them
+``hwrite & read_only`` stuck at 0 in the refusal of a transfer and ``hready`` inverted in the transfer decode, and
+the ``registers`` and ``mbist`` runs caught or hung on 12 of them. The survivor was number 11 of seed 5, bit 10 of
+``snapshot_field_q`` inverted at the register's output. Yosys reads that register's output both into the read
+multiplexer and into its own hold path, so with the mutant the bit toggles in every cycle without a snapshot and
+reads right in every other cycle. Every MODEL_FIELD read of the ``registers`` run fell in a cycle in which it
+read right, since each single read takes the same number of cycles. The run now also reads every readable
+register twice back to back, after a snapshot and after ``hresetn`` (table above). That test was added after the
+commit of the release run of release 1.2 and is not part of its recorded bench.
 
-The same draws found survivors outside the AHB slave, in logic that release 1.2 does not change. The draws of
-seeds 2 to 6 catch 24, 23, 24, 25 and 25 of their 30 mutants over all modules, under the bar of 26. These
-survivors (among them bits of the dividers' overflow compare, the verify array's step adder and the reset of
-``u_ingest.long_q``) have no better test yet.
+With that test, the five draws were repeated on the current patch, in which ``hresp`` has its own register. They
+hold 13 mutants in the AHB slave's own source, and ``registers`` catches or hangs on every one of them, mutant 11 of seed 5
+included. The default draw of ``make eco-bench`` still catches 26 of 30 and 18 of 20, with the same six
+survivors.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 28 28 28
+
+   * - draw
+     - all modules (bar 26 of 30)
+     - control logic (bar 14 of 20)
+     - mutants in ``gme_ahb_slave.sv``
+   * - default
+     - 26
+     - 18
+     - 3, all caught
+   * - seed 2
+     - 24
+     - 18
+     - 2, all caught or hung
+   * - seed 3
+     - 23
+     - 18
+     - 1, hung
+   * - seed 4
+     - 24
+     - 16
+     - 4, all caught or hung
+   * - seed 5
+     - 26
+     - 16
+     - 1, caught (survived before the back-to-back reads)
+   * - seed 6
+     - 25
+     - 16
+     - 5, all caught or hung
+
+The draws of seeds 2, 3, 4 and 6 stay under the bar of 26 over all modules. Their survivors lie in logic that
+release 1.2 does not change: among them bits of the dividers' overflow compare, the verify array's step adder,
+the capture of the threshold receiver, resets of synchronizer first stages (one of them the model request
+synchronizer inside ``u_ahb``, which release 1.2 does not change) and of ``u_ingest.long_q``, and the test-mode
+pins of the memory clock gates. They have no better test yet.
 
 The patched model's self-test (``make eco-model-test``) checks the response and read data of every word address,
 read and written, and the register reset values. It fails on a copy whose RESIDUAL_THRESHOLD is read-only and on
