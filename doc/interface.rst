@@ -454,6 +454,11 @@ Where requests meet
        run.
    * - Core reset while the BIST run bit is set
      - After the release the synchronized run bit rises again and a new run starts. Clear the run bit first.
+   * - Run bit cleared during a BIST run
+     - The run stops within a few core cycles, with the idle cycles around the change of ``A_BIST_EN``, and ends
+       without done. BIST_STATUS reads done 0, with the fail flags of what the run found before it stopped. The
+       core stays locked until the next core reset. Release 1.1 behaves the same; the bench of release 1.2
+       checks it.
    * - ``trst_n`` during a BIST run
      - The run bit clears and the run ends without done. The run cleared the earlier results when it started,
        so BIST_STATUS reads done 0 with no fail flags until the next complete run. The core stays locked until

@@ -279,7 +279,8 @@ every word above MODEL_FIELD is unmapped, and only CONF_THRESHOLD and RESIDUAL_T
    * - ``reset_tap``
      - A refused and a mapped read in the first ``hclk`` cycle after ``trst_n``.
    * - ``mbist``
-     - IDCODE 0x20C4E001 after Test-Logic-Reset.
+     - IDCODE 0x20C4E001 after Test-Logic-Reset. A BIST-port run whose run bit is cleared 1,000 core cycles in
+       must end with done 0 and no fail flag.
 
 The patched bench was run through ``signoff run signoff/gme_eco.toml --only lock,design,bench,coverage,mutants``
 (``make eco-bench``). On the patched RTL all 12 runs pass, and coverage and mutants pass with the same six
@@ -326,8 +327,8 @@ survivors.
      - 18
      - 1, hung
    * - seed 4
-     - 24
-     - 16
+     - 25 (24 before the stopped BIST run)
+     - 17 (16 before the stopped BIST run)
      - 4, all caught or hung
    * - seed 5
      - 26
@@ -337,6 +338,14 @@ survivors.
      - 25
      - 16
      - 5, all caught or hung
+
+Seed 4's draw held two mutants of ``u_mbist.aborted_q`` stuck at 0, with which a run stopped by clearing its run
+bit still ended with done. The ``mbist`` run now stops a run in its march and expects done 0, and then runs a
+complete run without a core reset between, which must pass. Both mutants are caught by ``mbist`` (seed-4 draw
+repeated with that test). Seed 6's mutant 103, the RAISE arm of ``u_mbist.address_q``'s multiplexer always
+selected, still survives. Read from the RTL, it returns the address to 0 whenever the run bit is high outside the
+march, which would change only the macros' address pins while they are idle; no proof of that was run. These tests were added after the commit of the release
+run of release 1.2.
 
 The draws of seeds 2, 3, 4 and 6 stay under the bar of 26 over all modules. Their survivors lie in logic that
 release 1.2 does not change: among them bits of the dividers' overflow compare, the verify array's step adder,
