@@ -486,8 +486,9 @@ Hand-off views
 The hand-off views belong to release 1.2. ``make eco-views`` writes them into ``build/eco/views`` from the ECO's
 final database and checks each one, and ``make views`` still writes release 1.1's views into ``build/views``. The
 figures in this section are from the ECO's trial on the build of release 1.1 (runs/eco_release_1_2.rst), where
-the steps took 26 minutes at three threads. The release run, from a clean checkout of commit 8e17015, wrote the
-same views from the same database, and every check and comparison passed again.
+the steps took 26 minutes at three threads. The release runs, from clean checkouts of commits 8e17015 and
+521fc43 (the release commit), wrote the same views from the same database, and every check and comparison passed
+again.
 
 .. list-table::
    :header-rows: 1

@@ -7,7 +7,7 @@ patched copy with the frozen synthesis script, copies the fan-in cones of the ch
 ``build/flow/gme_final.odb``, places and stitches the new cells, routes the changed nets with every other wire
 kept, and writes the database, netlist and GDS into ``build/eco``. The figures below are from the trial of the
 ECO scripts of commit 8e17015 on the build of release 1.1 that ``make final`` rebuilt at 8 threads, and from the
-sign-off run of ``signoff/gme_eco.toml`` on it. The release run at the end rebuilt both releases from a clean
+sign-off run of ``signoff/gme_eco.toml`` on it. The release runs at the end rebuilt both releases from a clean
 checkout and gave the same databases.
 
 Patch and cones
@@ -17,8 +17,9 @@ Patch and cones
 item                                        figure
 =========================================== ==============================================================
 ``eco/rtl.patch``                           2 files, 25 lines added and 5 removed
-``eco/bench.patch``, ``eco/model.patch``    296 and 23 lines in the bench, 127 lines in the model and its
-                                            self-test
+``eco/bench.patch``, ``eco/model.patch``    296 and 23 lines in the bench at the release commit (342 and 24
+                                            with the two tests added after it), 127 lines in the model and
+                                            its self-test
 patched synthesis                           46,120 cells (release 1.1: 45,905); only the cones are used
 changed registers and outputs               7: ``hrdata[0]``, ``hrdata[1]``, ``u_tap.data_shift_q[28]``
                                             and ``[29]``, ``u_ahb.error_first_q``, ``hreadyout``, ``hresp``
@@ -175,6 +176,45 @@ Faults found on the way
 Release run
 -----------
 
+``make signoff`` ran from a clean checkout of commit 521fc43 into an empty build folder at 8 threads, from start to
+end without a change to the checkout (5 hours 9 minutes). It rebuilt release 1.1 and its views,
+then ran release 1.1's sign-off and own checks beside the ECO's build, and started the ECO's sign-off and own
+checks as soon as the ECO and its views were built. ``signoff run signoff/gme_eco.toml --release -j 4`` ran on the
+same build folder from a second checkout of the same commit, started as soon as the ECO was built. In the first
+two hours the machine also ran bench, mutant and CI runs of later commits, so the times are not those of an idle
+machine.
+
+=================================================== ==================================================================
+part                                                result
+=================================================== ==================================================================
+release 1.1 sign-off (``--record``)                 ``SIGNOFF PASS gme: 28 passed; not applicable: lock, frozen,
+                                                    rebuilt, levels, faults, record``; its figures equal
+                                                    runs/signoff.csv
+release 1.1 own checks                              ``own-checks: PASS``
+release 1.2 build and views                         passed; every Liberty arc within 1.6 ps of flat timing
+release 1.2 sign-off (``--record``)                 ``SIGNOFF PASS gme-eco: 29 passed; not applicable: lock,
+                                                    rebuilt, levels, faults, record``; its figures equal
+                                                    runs/signoff.csv
+release 1.2 own checks                              ``own-checks: PASS``
+release 1.2 sign-off (``--release``)                ``SIGNOFF PASS gme-eco: 30 passed; not applicable: lock,
+                                                    rebuilt, levels, faults``, with ``record`` passing 21 of 21
+                                                    figures against runs/signoff.csv
+=================================================== ==================================================================
+
+The ECO of this run equals the trial's: netlist and change list identical, and the DEF identical apart from its
+header. ``make eco-rerouted`` read 260 nets changed, 50,209 kept, 60 unchanged nets rerouted and none detoured.
+The release sign-off read setup +0.0464 ns and hold +0.0361 ns, cell area 778,439 um2, power 93.87 mW in the
+parallel BIST run, 179 cells added, none moved, 343 nets rerouted, and no DRC violation. Release 1.1's sign-off
+read the same setup and hold, cell area 777,146 um2 and 93.82 mW.
+
+Commits after 521fc43 change no RTL, constraint, flow script or sign-off configuration. They add two tests to the
+bench of release 1.2 (back-to-back register reads, and a BIST run stopped by its run bit), make the fault script of
+``make hold-buffers-fails`` end on a filled database, and add records and documents. The bench at those commits
+passed ``make eco-bench`` and CI, but it is not the recorded bench of the release.
+
+Earlier release run
+-------------------
+
 ``make signoff`` was started from a clean checkout into an empty build folder at 8 threads. The checkout was
 cloned at commit 14bb45e and fast-forwarded twice while release 1.1 was being rebuilt: to 4b02734 during its
 detailed route and to 8e17015 during its last incremental pass. Those commits change only the ECO's route and
@@ -206,9 +246,9 @@ release 1.2 own checks                              ``own-checks: PASS``
 The ECO of the release run equals the trial's: the change list, the route comparison and the netlist are
 identical, and so is the DEF apart from its header. The release sign-off read 179 cells added, 25 removed, none
 moved and 343 nets rerouted, setup +0.046 ns and hold +0.036 ns, and no DRC violation. What this run did not give
-is one ``make signoff`` that ran to its end at a single commit. Since this run, ``make signoff`` starts the ECO's
-sign-off and own checks as soon as the ECO is built, beside release 1.1's, which shortens it by the length of
-release 1.1's sign-off (75 minutes here). That version of the target has not been run yet.
+is one ``make signoff`` that ran to its end at a single commit. After it, ``make signoff`` was changed to start the
+ECO's sign-off and own checks as soon as the ECO is built, beside release 1.1's, and the release run above is that
+version.
 
 The layout picture is not redrawn. The 179 new cells lie within a few tens of um of the AHB slave's registers,
 which is below one pixel of the picture in runs/overview.png.

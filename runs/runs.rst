@@ -244,3 +244,12 @@ extracted ones after routing. DRC counts are the router's own markers; sign-off'
      - 0 router; 0 at sign-off
      - 778,439
      - eco_release_1_2.rst
+   * - release 1.2, one make signoff from a clean checkout of commit 521fc43, and --release on its build
+     - sign-off
+     - +0.046 (sign-off)
+     - 0 (sign-off)
+     - +0.036 (sign-off, func, fast)
+     - 0
+     - 0 router; 0 at sign-off
+     - 778,439
+     - eco_release_1_2.rst

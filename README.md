@@ -23,17 +23,16 @@ the ECO is a set of scripted stages (`flow/eco/`) on release 1.1's final databas
 configuration, `signoff/gme_eco.toml`. The hand-off views belong to release 1.2 (`make eco-views`, in
 `build/eco/views`). runs/eco_release_1_2.rst records the ECO.
 
-**Release 1.2 is commit 8e17015, and it passed sign-off on a clean build.** From a clean checkout into an empty
-build folder at 8 threads, `make signoff` rebuilt release 1.1 and its views and then the ECO and its views, and
-release 1.1's sign-off and own checks passed again (`SIGNOFF PASS gme: 28 passed`). On the same build
-`signoff run signoff/gme_eco.toml --release` gave
-`SIGNOFF PASS gme-eco: 30 passed; not applicable: lock, rebuilt, levels, faults`, and `make eco-own-checks` passed.
-Setup and hold are those of release 1.1 in every mode (+0.046 ns and +0.036 ns), and `hreadyout` and `hresp` meet
-the north budget with more than 3.3 ns to spare. One point is still open: `make signoff` was stopped once the ECO
-was built, because it starts the ECO's sign-off only after release 1.1's and the two would not have ended in the
-time left, and its checkout was fast-forwarded from 14bb45e to 8e17015 while release 1.1 was being rebuilt (the
-commits in between change no file that a release 1.1 stage reads). One `make signoff` that runs to its end at a
-single commit has not been run for release 1.2 (runs/eco_release_1_2.rst).
+**Release 1.2 is commit 521fc43, and it is signed off.** From a clean checkout of that commit into an empty
+build folder at 8 threads, one `make signoff` ran to its end in 5 hours 9 minutes: it rebuilt release 1.1 and
+its views and then the ECO and its views, and gave `SIGNOFF PASS gme: 28 passed` for release 1.1 and
+`SIGNOFF PASS gme-eco: 29 passed` for release 1.2 (`record` not applicable in a recording run), with every own
+check passing on both databases. On the same build, `signoff run signoff/gme_eco.toml --release` gave
+`SIGNOFF PASS gme-eco: 30 passed; not applicable: lock, rebuilt, levels, faults`. Setup and hold are those of
+release 1.1 in every mode (+0.046 ns and +0.036 ns), and `hreadyout` and `hresp` meet the north budget with more
+than 3.3 ns to spare (runs/eco_release_1_2.rst). Later commits change no RTL, constraint, flow script or sign-off
+configuration: they add two tests to the bench of release 1.2, fix a fault script of the own checks' failure
+tests, and add records and documents.
 
 **Release 1.1 is commit 2450c2a, and it is signed off.** Its `make signoff`, from a clean checkout into an empty
 build folder at the pinned 8 threads (runs/closure.rst), ended `SIGNOFF PASS` for `gme` in `func`, `shift` and
@@ -109,12 +108,12 @@ These were not done or stay weak, and none of them fails a check:
 * The views of release 1.1 carry no antenna figures and no typical corner, and their clock-to-output arcs are
   22 to 34 ps late, because the SDC's port load is counted into them. Release 1.2's views fix all three.
 * The Liberty arcs carry no OCV derate, and the typical-corner views are not compared with flat timing.
-* The chain replay checks shifting only, not capture, and runs without cell delays. It was not run on release
-  1.2's definition.
-* Mutant draws with other seeds (`signoff run ... --only mutants --seed 2` to 6, on the first version of the
-  ECO's patch) catch 23 to 25 of their 30 mutants over all modules, under the bar of 26. One survivor is in the AHB
-  slave (bit 10 of the MODEL_FIELD snapshot inverted at its output), and the rest lie in logic that release 1.2
-  does not change. None has a better test yet (doc/verification.rst).
+* The chain replay checks shifting only, not capture, and runs without cell delays. On release 1.2's
+  definition it passed on the trial's database, not in the release run.
+* Mutant draws with other seeds (`signoff run signoff/gme_eco.toml --only design,mutants --seed 2` to 6) catch
+  24, 23, 25, 26 and 25 of their 30 mutants over all modules, so four of the five stay under the bar of 26. Every
+  mutant in the AHB slave's source is caught, after two bench tests added since the release commit; the
+  survivors lie in logic that release 1.2 does not change and have no better test yet (doc/verification.rst).
 
 ## Using the repository
 
