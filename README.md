@@ -97,7 +97,7 @@ Measured in the release run of commit 2450c2a unless a row says otherwise.
 
 ## Open points
 
-These were not done or stay weak, and none of them fails a check:
+These were not done or stay weak. None of them fails a check of the release runs:
 
 * Release 1.1's incremental ECO plans new guides for the dropped nets with a full global route. In the run of
   commit f563cae it detoured three nets at histogram 0's pins, and the release run needed all three rounds of the
@@ -111,7 +111,8 @@ These were not done or stay weak, and none of them fails a check:
 * The chain replay checks shifting only, not capture, and runs without cell delays. On release 1.2's
   definition it passed on the trial's database, not in the release run.
 * Mutant draws with other seeds (`signoff run signoff/gme_eco.toml --only design,mutants --seed 2` to 6) catch
-  24, 23, 25, 26 and 25 of their 30 mutants over all modules, so four of the five stay under the bar of 26. Every
+  24, 23, 25, 26 and 25 of their 30 mutants over all modules, so with four of the five seeds the `mutants` check
+  fails (bar 26; sign-off's default draw passes with 26). Every
   mutant in the AHB slave's source is caught, after two bench tests added since the release commit; the
   survivors lie in logic that release 1.2 does not change and have no better test yet (doc/verification.rst).
 
