@@ -195,7 +195,18 @@ COMPACT_VIEW_SETTINGS := ECO_VIEWS_DB=$(COMPACT)/gme_final.odb ECO_VIEWS_NETLIST
 
 compact-views: compact-final compact-chain-definition
 	$(MAKE) --no-print-directory -o eco-final -o eco-chain-definition eco-views-lef eco-views-compare \
-	    $(COMPACT_VIEW_SETTINGS) THREADS=$(THREADS)
+	    compact-views-compare-typical $(COMPACT_VIEW_SETTINGS) THREADS=$(THREADS)
+
+# Liberty arcs against flat timing at the typical corner too
+# Release 1.2's views compare the slow and fast corners only. The derivative's views also compare the typical
+# Liberty of each mode, with the typical SPEF, by the same script and the same 5 ps bound, after the other
+# comparisons in the same sub-make.
+.PHONY: compact-views-compare-typical
+compact-views-compare-typical: eco-views-compare
+	@for mode in $(ECO_VIEWS_MODES); do \
+	    $(call eco_view_step,compare-$$mode-typ,$(ECO_VIEWS_ENV) MODE=$$mode CORNER=typ \
+	        sta -no_splash -exit flow/eco/compare_views.tcl); \
+	done
 
 # Own checks of the derivative
 # They are release 1.2's own checks on the derivative's final database, in a check folder of its own, with the
