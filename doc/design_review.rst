@@ -372,8 +372,10 @@ to 36 are the review's cases, and row 37 the pin group that the plan's own table
      - ``make signoff`` stays the run of releases 1.1 and 1.2. ``make signoff-compact`` rebuilds the derivative
        from a clean build folder to GDS and its views, runs ``signoff run signoff/gme_compact.toml --record`` and
        the own checks on it, and fails if either fails.
-     - The release run of release 2.0 by ``make signoff-compact``, which has not been run yet. Its stages ran one
-       by one on the first pass (runs/compact_first_pass.rst).
+     - The release run of release 2.0: one ``make signoff-compact`` from a clean checkout of commit 4f3af19 into
+       an empty build folder, 4 hours 5 minutes at 8 threads, with ``SIGNOFF PASS gme_compact``, the views and
+       the own checks passing, and ``--release`` passing on the same build (runs/compact_release.rst). Release
+       1.1's and 1.2's ``make signoff`` was not run again; its stages stay up to date (row 35).
    * - 37
      - With 30 um channels between the banks the bank rows leave 82 um of the north edge. The 88 AHB-Lite pins at
        0.96 um on Metal2, 10 um from the bank corner and clear of the TopMetal1 strap columns, need about 130 um.

@@ -628,7 +628,8 @@ Release 2.0 carries release 1.2's function on a smaller die for a chip that need
 release 1.2's RTL synthesized again, so every port, register, reset, mode and timing budget in these notes holds
 for it unchanged, and it reads the same identifiers as release 1.2 (ID register 0x474D4502, IDCODE 0x20C4E001).
 Only the outline, the pin positions and the grid taps differ. ``make compact-views`` writes its views into
-``build/compact/views`` with the same steps and checks as release 1.2's.
+``build/compact/views`` with the same steps and checks as release 1.2's. Release 2.0 is commit 4f3af19, signed
+off in its release run (runs/compact_release.rst), whose views these notes describe.
 
 The die is 1,842.24 x 1,319.22 um (2.430 mm\ :sup:`2`), with the core 1.92 um in from the east and west edges and
 3.78 um in from the north and south edges. The pins keep their sides, layers, shapes and minimum pitches:
@@ -685,5 +686,6 @@ limit at the heavier run's power                 1.6%                    1.6%
 
 Keep 1.6% of the supply per rail for the block when you divide the chip's budget, as for release 1.2.
 
-Every Liberty view of the derivative lies within 1.9 ps of flat timing, in every mode at the slow and fast corners.
+Every Liberty view of the derivative lies within 1.9 ps of flat timing, in every mode at the slow, typical and fast
+corners. Unlike release 1.2's, its typical views are compared with flat timing too (``make compact-views``).
 

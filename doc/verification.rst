@@ -386,4 +386,8 @@ sign-off's ``bench``, ``coverage``, ``mutants`` and ``gatesim`` passed with rele
 and branches, 26 of 30 mutants and 18 of 20 control mutants, and the gate-level runs of ``gatesim`` passed on
 the derivative's own netlist. The own checks run on the derivative's final database with release 1.2's identifiers,
 and their failure tests were run on it as well (``make compact-own-checks-fails``). The seeded mutant draws were
-not run again, since the bench and the RTL are those of release 1.2.
+not run again, since the bench and the RTL are those of release 1.2. In the release run of release 2.0 (runs/compact_release.rst)
+the recording sign-off and the release bars ran the bench, coverage, mutants and gate-level runs again, and each
+passed; both mutant draws left four of 30 and two of 20 control mutants alive (survivors 1, 5, 6, 18, 90 and 98),
+and the own checks passed on the release build. The failure tests of the own checks were
+not run again on the release build, whose databases equal the second pass's.

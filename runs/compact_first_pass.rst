@@ -4,8 +4,9 @@ First full pass of the compact derivative
 The floorplan of trial 3 (runs/compact_trial.rst) went on through detailed routing, the flow's two ECO stages and
 streaming, all by ``make compact-final`` at 8 threads on the build of the trial, with release 1.1's stage scripts
 unchanged. The views, the sign-off and the own checks then ran side by side on the final database, as
-``make signoff-compact`` runs them. This is not the release run: the stages ran in the trial's build folder, and
-the make file's ``signoff-compact`` target, which chains them from an empty folder, has not been run.
+``make signoff-compact`` runs them. This is not the release run: the stages ran in the trial's build folder. The
+release run, ``make signoff-compact`` from an empty folder, is recorded in compact_release.rst; its databases
+equal this record's second pass.
 
 Flow
 ----
@@ -186,4 +187,19 @@ missing instance)::
 
     own-checks-fails: PASS, every check failed its bad input
     chain-replay-fails: the replay failed the swapped flops, the short record and the missing instance, as it must
+
+Typical corner of the views
+---------------------------
+
+Release 1.2's view steps compare the Liberty arcs with flat timing at the slow and fast corners only. The
+derivative's ``make compact-views`` now also compares each mode's typical Liberty with flat timing at the typical
+corner, with the typical SPEF, the same script and the same 5 ps bound (``compact-views-compare-typical``). Run on
+the second pass's views, every typical arc lies within 1.9 ps::
+
+    compare_views: PASS gme_func_typ against flat timing, 664 arcs within 5.0 ps, model gme_func_typ.lib
+    compare_views: PASS gme_mbist_typ against flat timing, 664 arcs within 5.0 ps, model gme_mbist_typ.lib
+    compare_views: PASS gme_shift_typ against flat timing, 668 arcs within 5.0 ps, model gme_shift_typ.lib
+
+The worst arcs are the latest and earliest clock-to-output of ``seed_data[8]`` (1.9 and 1.5 ps); setup and hold
+arcs of the inputs read 0.0 ps.
 

@@ -298,3 +298,12 @@ extracted ones after routing. DRC counts are the router's own markers; sign-off'
      - 0 router; 0 at sign-off
      - 768,578
      - compact_first_pass.rst
+   * - release 2.0, one make signoff-compact from a clean checkout of commit 4f3af19, and --release on its build
+     - sign-off
+     - +0.015 (sign-off); +0.283 shift
+     - 0
+     - +0.021 (sign-off, shift, fast); +0.041 func
+     - 0
+     - 0 router; 0 at sign-off
+     - 768,578
+     - compact_release.rst

@@ -15,21 +15,20 @@ The first picture shows the final layout of release 1.1 (commit 2450c2a) without
 along the north edge, the field 1 banks along the south edge, the histogram and candidate stack on the west side,
 the hypothesis memory under the field 0 banks, the placed cells in blue, and the pin groups and TopMetal1 supply
 taps on the edges. `make overview-picture` draws it from the final DEF. The second picture shows the compact
-derivative of release 2.0 on its die of 1,842.24 x 1,319.22 um, drawn the same way from the final DEF of its first
-full pass with the clock select buffers (runs/compact_first_pass.rst), with the rows behind the hypothesis memory
-left empty.
+derivative of release 2.0 (commit 4f3af19) on its die of 1,842.24 x 1,319.22 um, drawn the same way from the
+final DEF of its release run (runs/compact_release.rst), with the rows behind the hypothesis memory left empty.
 
 ## Status
 
-**Release 2.0, the compact derivative, is not signed off.** It is release 1.2's RTL, synthesized with the frozen
-synthesis script, on a die of 1,842.24 x 1,319.22 um (2.430 mm2, 70% utilization at placement) instead of 3.038
-mm2, with its own floorplan script and settings in `flow/compact/`, its own build folder (`build/compact`) and its
-own sign-off configuration, `signoff/gme_compact.toml`. Its floorplan passed the trial's criterion at global route:
-no overflow, setup -1.31 ns on the global routes and -0.05 ns after the clock tree's repair, 54.9% cell density in
-the verify corridor (runs/compact_trial.rst). The first two trials failed, on overflow across the hypothesis memory
-and on a diverging placement, and the record gives their causes and fixes. The scripts of releases 1.1 and 1.2 are
-unchanged: every stage of both stays up to date under the new make files on a build whose final DEF and netlist
-carry the release run's hashes.
+**Release 2.0, the compact derivative, is commit 4f3af19, and it is signed off.** It is release 1.2's RTL,
+synthesized with the frozen synthesis script, on a die of 1,842.24 x 1,319.22 um (2.430 mm2, 70% utilization at
+placement) instead of 3.038 mm2, with its own floorplan script and settings in `flow/compact/`, its own build folder
+(`build/compact`) and its own sign-off configuration, `signoff/gme_compact.toml`. Its floorplan passed the trial's
+criterion at global route: no overflow, setup -1.31 ns on the global routes and -0.05 ns after the clock tree's
+repair, 54.9% cell density in the verify corridor (runs/compact_trial.rst). The first two trials failed, on overflow
+across the hypothesis memory and on a diverging placement, and the record gives their causes and fixes. The scripts
+of releases 1.1 and 1.2 are unchanged: every stage of both stays up to date under the new make files on a build
+whose final DEF and netlist carry the release run's hashes.
 
 The first full pass of the derivative ran through routing, the ECO stages and GDS on the trial's build and gave
 `SIGNOFF PASS gme_compact: 29 passed`, but its hand-off views missed one bound: at the slow corner 94 earliest
@@ -38,9 +37,17 @@ core clock mux was driven by a strength-1 buffer over 880 um. A stage of the der
 clock muxes' select pins (`make compact-clock-select`). On the second pass, the first pass's database with that
 stage, `signoff run signoff/gme_compact.toml --record` gave `SIGNOFF PASS gme_compact: 29 passed; not applicable:
 frozen, rebuilt, levels, faults, record`, with setup met by 0.015 ns and hold by 0.021 ns, every view lies within
-1.9 ps of flat timing, and every own check passed (runs/compact_first_pass.rst). The release run, `make
-signoff-compact` from a clean checkout followed by `signoff run signoff/gme_compact.toml --release`, has not been
-run, so release 2.0 is not signed off.
+1.9 ps of flat timing, and every own check passed (runs/compact_first_pass.rst).
+
+From a clean checkout of commit 4f3af19 into an empty build folder at 8 threads, one `make signoff-compact` ran to
+its end in 4 hours 5 minutes: it rebuilt the derivative to GDS, and its views (now compared with flat timing at the
+typical corner too), `signoff run signoff/gme_compact.toml --record` and the own checks all passed, with `SIGNOFF
+PASS gme_compact: 28 passed; not applicable: lock, frozen, rebuilt, levels, faults, record` (`lock` has no source
+beside a clean checkout), and the figures it wrote left runs/signoff.csv unchanged. On the same build, `signoff run
+signoff/gme_compact.toml --release` gave `SIGNOFF PASS gme_compact: 29 passed; not applicable: lock, frozen,
+rebuilt, levels, faults`, with `record` passing 22 of 22 figures against runs/signoff.csv. The run reproduced the
+second pass exactly: every database, the final DEF and netlist and every Liberty view have the second pass's sha256
+(runs/compact_release.rst).
 
 Release 1.2 is release 1.1 with a functional ECO on its routed database. The AHB slave answers a transfer to an
 unmapped word, and a write to a read-only register, with the two-cycle ERROR response, and the ID register and
@@ -88,22 +95,22 @@ specification's "RTL freeze"). The outline is the frozen die of 2,060.64 x 1,474
 
 ### Release 2.0
 
-Measured on the second pass of the derivative (runs/compact_first_pass.rst), whose stages ran one by one on the
-build of the floorplan trial, not in a clean `make signoff-compact`. Every row not named here stands as for
+Measured in the release run of commit 4f3af19 (runs/compact_release.rst), whose databases equal those of the
+second pass (runs/compact_first_pass.rst), unless a row says otherwise. Every row not named here stands as for
 release 1.2.
 
 | target | specification | measured | run |
 |---|---|---|---|
 | outline | 70% utilization at placement on a 1.4:1 rectangle, die at most 2,440,000 um2, aspect 1.38 to 1.42 | 70.0% placed; die 1,842.24 x 1,319.22 um, 2,430,320 um2, aspect 1.3965; core 1,838.40 x 1,311.66 um | compact floorplan check in `make compact-own-checks`, sign-off `goals` |
-| floorplan trial | no overflow, setup at global route at least -2.38 ns, at most 60% density in the verify corridor and under the hypothesis memory | no overflow, -1.31 ns, 54.9% and 52.3% (trial 3; trials 1 and 2 failed) | `make compact-trial`, runs/compact_trial.rst |
+| floorplan trial | no overflow, setup at global route at least -2.38 ns, at most 60% density in the verify corridor and under the hypothesis memory | no overflow, -1.31 ns, 54.9% and 52.3% (trial 3; trials 1 and 2 failed) | `make compact-trial` in the trial, runs/compact_trial.rst |
 | core clock | 118 MHz, setup and hold met in every mode at slow and fast corners | met: setup +0.015 ns (slow, `func` and `mbist`), +0.283 ns (`shift`); hold +0.021 ns (`shift`, fast), +0.041 ns (`func` and `mbist`, fast) | sign-off `slack`, `make compact-timing-final` |
 | clock insertion delay | at most 3.0 ns | `core_clk` 2.155 ns, `hclk` 1.175 ns, `tck` 0.523 ns, `test_clk` 2.674 ns (`shift`) | `make compact-own-checks` |
 | hold buffers | at most 10% of cell area | 1.70% | `make compact-own-checks` |
 | static IR drop | at most 2% per rail at 1.25 times the heavier run's power | 0.380% on VDD and 0.377% on VSS at the parallel BIST run (93.91 mW), 0.475% and 0.471% at 1.25 times that power | sign-off `ir` |
 | scan | 16 chains within one flop, lockup latch at each clock change | 2 x 344 and 14 x 343, one lockup latch; shift, four-state and chain replay simulations pass | `make compact-own-checks` |
 | MBIST | passes on the final netlist | all 13 macros pass on both ports in 5,127 core cycles, and the planted fault is found at its address | `make compact-own-checks`, sign-off `gatesim` |
-| hand-off views | checked as release 1.2's | LEF with antenna figures, SPEF and Liberty at three corners written and checked; every Liberty arc within 1.9 ps of flat timing in every mode at the slow and fast corners | `make compact-views` |
-| sign-off | SIGNOFF PASS | `SIGNOFF PASS gme_compact: 29 passed` (`record` not applicable in a recording run); DRC and LVS clean | `signoff run signoff/gme_compact.toml --record` |
+| hand-off views | checked as release 1.2's | LEF with antenna figures, SPEF and Liberty at three corners written and checked; every Liberty arc within 1.9 ps of flat timing in every mode at the slow, typical and fast corners | `make compact-views` |
+| sign-off | SIGNOFF PASS | `SIGNOFF PASS gme_compact: 28 passed` (`record` not applicable in a recording run, `lock` without a source beside the checkout; 29 with `lock` on the second pass); DRC and LVS clean; release bars `SIGNOFF PASS gme_compact: 29 passed`, `record` 22 of 22 | `signoff run signoff/gme_compact.toml --record`, `--release` |
 
 ### Release 1.2
 
@@ -146,8 +153,9 @@ Release 2.0:
 
 * Hold in `shift` at the fast corner is met by 0.021 ns and setup in `func` by 0.015 ns, the thinnest margins of
   any release.
-* The release run of release 2.0 (`make signoff-compact` from a clean checkout, then `--release`) has not been run,
-  and `make signoff-compact` has not been run as one target. Its stages ran one by one on the trial's build.
+* The failure tests of the own checks (`make compact-own-checks-fails`) ran on the second pass's database, not on
+  the release build, whose databases equal it.
+* The views' Liberty arcs carry no OCV derate, as release 1.2's.
 
 Releases 1.1 and 1.2. These were not done or stay weak. None of them fails a check of the release runs:
 
@@ -184,9 +192,9 @@ included, because the placer, resizer and router repeat their results exactly on
 | `make ci-flow` | synthesis, floorplan, scan replacement, power grid, placement, scan stitching and timing by mode |
 | `make signoff` | rebuilds release 1.1 from a clean checkout to GDS and its views, then the ECO of release 1.2 and its views, runs `signoff run --record` on `signoff/gme.toml` and `signoff/gme_eco.toml` and the project's own checks on both databases, and fails if any fails (logs in `build/signoff/*.log`) |
 | `make compact-trial` | the floorplan trial of release 2.0 in `build/compact`: synthesis of release 1.2's patched copy, the compact floorplan, placement through global route, timing by mode, corridor densities, congestion map and floorplan check |
-| `make compact-final`, `make compact-views` | release 2.0 routed, repaired, its clock muxes' select pins buffered, and streamed to GDS, and its hand-off views in `build/compact/views`, checked as release 1.2's are |
+| `make compact-final`, `make compact-views` | release 2.0 routed, repaired, its clock muxes' select pins buffered, and streamed to GDS, and its hand-off views in `build/compact/views`, checked as release 1.2's are and compared with flat timing at the typical corner too |
 | `make compact-own-checks` | the own checks on release 2.0's final database, with its floorplan check, the chain replay and power and drop by mode; `make compact-own-checks-fails` shows each failing |
-| `make signoff-compact` | rebuilds release 2.0 from a clean build folder to GDS and its views, runs `signoff run signoff/gme_compact.toml --record` and the own checks, and fails if either fails |
+| `make signoff-compact` | rebuilds release 2.0 from a clean build folder to GDS and its views, runs `signoff run signoff/gme_compact.toml --record` and the own checks, and fails if any of them fails |
 | `make eco-final` | the ECO of release 1.2 on release 1.1's final database: patched copy (`make eco-source`), synthesis, cones, patch, route, final database and GDS in `build/eco` |
 | `make eco-views` | the hand-off views of release 1.2 in `build/eco/views`, each checked, with the Liberty arcs compared with flat timing |
 | `make eco-own-checks` | the own checks on the ECO database, with release 1.2's identifiers; `make eco-own-checks-fails` shows each failing |
