@@ -21,22 +21,22 @@ written, it ran the views, ``signoff run signoff/gme_compact.toml -j 8 --record`
 checkout of the same commit whose ``build`` links to the same folder, started as soon as the final database was
 written. No other run used the machine.
 
-=========================================== ==========
-stage                                       time (s)
-=========================================== ==========
-synthesis                                   81
-floorplan, scan replacement, power grid     112
-placement                                   466
-scan stitching                              211
-clock tree and its repair                   502
-global route                                459
-picture, timing, corridor, congestion map  174
-detailed route                              2,233
-ECO passes                                  3,068
-ECO fix, first and last round               2,725
-clock mux select buffers                    294
-final stage and pictures                    91
-=========================================== ==========
+============================================= ==========
+stage                                         time (s)
+============================================= ==========
+synthesis                                     81
+floorplan, scan replacement, power grid       112
+placement                                     466
+scan stitching                                211
+clock tree and its repair                     502
+global route                                  459
+picture, timing, corridor, congestion map     174
+detailed route                                2,233
+ECO passes                                    3,068
+ECO fix, first and last round                 2,725
+clock mux select buffers                      294
+final stage and pictures                      91
+============================================= ==========
 
 The database, pictures and chain definition were complete 3 hours 0 minutes after the start, and the whole target
 ended with status 0 after 4 hours 5 minutes (14,707 s).
