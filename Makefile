@@ -275,8 +275,11 @@ clean:
 # Own sign-off scripts
 -include scripts/checks.mk
 
-# Release 1.2
-include flow/eco/eco.mk
+# Source copy with the bench patch
+include flow/source.mk
+
+# Hand-off view steps, first written for release 1.2
+include flow/eco/views.mk
 
 # Release 2.0
 include flow/compact/compact.mk

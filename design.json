@@ -102,7 +102,8 @@
       "+test=reset_core +seed=1",
       "+test=reset_model",
       "+test=resets +seed=3",
-      "+test=reset_tap"
+      "+test=reset_tap",
+      "+test=tap_update"
     ]
   },
   "goal": {

@@ -1,7 +1,9 @@
 # Roanoke-GME TAP port budgets
 
 # TAP inputs
-# trst_n is timed as a synchronous input, as the integration notes require its release away from the rising edge.
+# trst_n is timed as a synchronous input on the rising edge, as the integration notes require its release within
+# the input budget. The budget then also keeps the release 2.5 ns ahead of the falling edge, on which the instruction,
+# BIST control, test-mode and tdo registers act.
 set tap_inputs [get_ports {tms tdi trst_n}]
 set_input_delay {*}[at_mean_arrival tck] -max 22.5 $tap_inputs
 set_input_delay {*}[at_mean_arrival tck] -min 0.0 $tap_inputs

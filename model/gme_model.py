@@ -35,6 +35,9 @@ STATUS_REFIT_KEPT = 1 << 4
 
 ZERO_MODEL = (0, 0, 0, 0)
 
+AHB_ID = 0x474D4502
+TAP_IDCODE = 0x20C4E001
+
 
 # Integer helpers
 
@@ -466,6 +469,93 @@ def run_stream(fields, core=None):
 
 def expected_words(fields):
     return [word for result in run_stream(fields) for word in result.words]
+
+
+# AHB-Lite registers
+
+OKAY = "OKAY"
+ERROR = "ERROR"
+
+ADDRESS_ID = 0x000
+ADDRESS_CONF_THRESHOLD = 0x004
+ADDRESS_RESIDUAL_THRESHOLD = 0x008
+ADDRESS_STATUS = 0x00C
+ADDRESS_MODEL_T = 0x010
+ADDRESS_MODEL_AB = 0x014
+ADDRESS_MODEL_INFO = 0x018
+ADDRESS_MODEL_FIELD = 0x01C
+
+# Word address: name and whether a write is taken
+REGISTERS = {
+    ADDRESS_ID >> 2: ("ID", False),
+    ADDRESS_CONF_THRESHOLD >> 2: ("CONF_THRESHOLD", True),
+    ADDRESS_RESIDUAL_THRESHOLD >> 2: ("RESIDUAL_THRESHOLD", True),
+    ADDRESS_STATUS >> 2: ("STATUS", False),
+    ADDRESS_MODEL_T >> 2: ("MODEL_T", False),
+    ADDRESS_MODEL_AB >> 2: ("MODEL_AB", False),
+    ADDRESS_MODEL_INFO >> 2: ("MODEL_INFO", False),
+    ADDRESS_MODEL_FIELD >> 2: ("MODEL_FIELD", False),
+}
+
+
+def word_address(address):
+    return (address >> 2) & 0x3FF
+
+
+def ahb_response(address, write):
+    """Response to a transfer that the slave takes: ERROR for an unmapped word or a write to a read-only one."""
+    entry = REGISTERS.get(word_address(address))
+    if entry is None or (write and not entry[1]):
+        return ERROR
+    return OKAY
+
+
+class Registers:
+    """AHB registers from hresetn on, with the newest model and the snapshot that a read of MODEL_T takes."""
+
+    def __init__(self):
+        self.conf_threshold = CONF_THRESHOLD_RESET
+        self.residual_threshold = RESIDUAL_THRESHOLD_RESET
+        self.model_count = 0
+        self.model_received = False
+        self.newest = (0, 0, 0, 0)
+        self.snapshot = (0, 0, 0)
+
+    def state(self):
+        return (self.conf_threshold, self.residual_threshold, self.model_count, self.model_received, self.newest,
+                self.snapshot)
+
+    def receive(self, model, count, status, field_number):
+        header = header_words(model, count, status)
+        self.newest = (header[0], header[1], header[2], field_number & 0xFFFF)
+        self.model_count = (self.model_count + 1) & 0xFFFF
+        self.model_received = True
+
+    def access(self, address, write, data=0):
+        """Return the response and read data of one transfer; a refused one changes nothing and reads zero."""
+        response = ahb_response(address, write)
+        if response == ERROR:
+            return response, 0
+        word = word_address(address)
+        if write:
+            if word == ADDRESS_CONF_THRESHOLD >> 2:
+                self.conf_threshold = data & 0xFF
+            else:
+                self.residual_threshold = data & 0xFFF
+            return response, 0
+        if word == ADDRESS_MODEL_T >> 2:
+            self.snapshot = self.newest[1:]
+        values = {
+            ADDRESS_ID: AHB_ID,
+            ADDRESS_CONF_THRESHOLD: self.conf_threshold,
+            ADDRESS_RESIDUAL_THRESHOLD: self.residual_threshold,
+            ADDRESS_STATUS: (int(self.model_received) << 16) | self.model_count,
+            ADDRESS_MODEL_T: self.newest[0],
+            ADDRESS_MODEL_AB: self.snapshot[0],
+            ADDRESS_MODEL_INFO: self.snapshot[1],
+            ADDRESS_MODEL_FIELD: self.snapshot[2],
+        }
+        return response, values[word << 2]
 
 
 # Command line

@@ -249,6 +249,69 @@ def check_stream():
         check(f"best slot with {per_pass} hypotheses per pass", best_slot == int(np.argmax(scores)) == 60)
 
 
+# Register map as the interface gives it: words 0 to 7 mapped, the thresholds at words 1 and 2 writable
+MAPPED_WORDS = set(range(8))
+WRITABLE_WORDS = {1, 2}
+
+
+def response_table_matches(response):
+    for address in range(4096):
+        word = address >> 2
+        for write in (False, True):
+            refused = word not in MAPPED_WORDS or (write and word not in WRITABLE_WORDS)
+            if response(address, write) != (gm.ERROR if refused else gm.OKAY):
+                return False, (hex(address), write)
+    return True, None
+
+
+def check_registers():
+    print("-- registers")
+    matches, where = response_table_matches(gm.ahb_response)
+    check("response of every address, read and written", matches, f"first mismatch at {where}")
+    matches, where = response_table_matches(lambda address, write: gm.ahb_response(address & 0x1F, write))
+    check("response check rejects a decoder that drops the upper address bits", not matches, f"caught at {where}")
+
+    # Identifiers
+    check("ID reads 0x474D4502, revision 2",
+          gm.Registers().access(gm.ADDRESS_ID, False) == (gm.OKAY, 0x474D4502) and gm.AHB_ID & 0xFF == 2)
+    check("IDCODE is 0x20C4E001, version field 2",
+          gm.TAP_IDCODE == 0x20C4E001 and gm.TAP_IDCODE >> 28 == 2 and gm.TAP_IDCODE & 1 == 1)
+
+    registers = gm.Registers()
+    reads = [registers.access(4 * word, False) for word in range(8)]
+    check("reset values", reads == [(gm.OKAY, value) for value in (0x474D4502, 0x80, 0x10, 0, 0, 0, 0, 0)],
+          " ".join(f"{answer} {value:08x}" for answer, value in reads))
+
+    # Refused transfers with a model waiting and the snapshot still clear
+    result = gm.run_stream([gm.Field(exact_field((160, -80, 40, 0)))])[0]
+    registers.receive(result.model, result.count, result.status, 0)
+    before = registers.state()
+    answers = [registers.access(address, True, 0xFFFFFFFF)
+               for address in (0x000, 0x00C, 0x010, 0x014, 0x018, 0x01C, 0x020, 0x024, 0x804, 0x80A, 0xFFC)]
+    check("refused writes answer ERROR and change nothing",
+          answers == [(gm.ERROR, 0)] * len(answers) and registers.state() == before,
+          f"{answers.count((gm.ERROR, 0))} of {len(answers)} refused")
+    answers = [registers.access(address, False) for address in (0x020, 0x810, 0xC04, 0xFFC)]
+    check("refused reads return zero and change nothing",
+          answers == [(gm.ERROR, 0)] * len(answers) and registers.state() == before,
+          f"{answers.count((gm.ERROR, 0))} of {len(answers)} refused with zero")
+    check("write to MODEL_T takes no snapshot", registers.access(gm.ADDRESS_MODEL_AB, False) == (gm.OKAY, 0))
+
+    # Read the model back through the snapshot
+    reads = [registers.access(address, False)[1] for address in
+             (gm.ADDRESS_STATUS, gm.ADDRESS_MODEL_T, gm.ADDRESS_MODEL_AB, gm.ADDRESS_MODEL_INFO, gm.ADDRESS_MODEL_FIELD)]
+    check("model readback equals the header words", reads == [0x10001] + result.words[:3] + [0],
+          " ".join(f"{value:08x}" for value in reads))
+
+    # Threshold widths
+    answers = [registers.access(gm.ADDRESS_CONF_THRESHOLD, True, 0xFFFFFFFF),
+               registers.access(gm.ADDRESS_RESIDUAL_THRESHOLD, True, 0xFFFFFFFF),
+               registers.access(gm.ADDRESS_CONF_THRESHOLD, False), registers.access(gm.ADDRESS_RESIDUAL_THRESHOLD, False)]
+    check("threshold writes are taken at their widths",
+          answers == [(gm.OKAY, 0), (gm.OKAY, 0), (gm.OKAY, 0xFF), (gm.OKAY, 0xFFF)],
+          " ".join(f"{answer} {value:x}" for answer, value in answers))
+
+
 def main():
     rng = random.Random(2026)
     check_arithmetic()
@@ -257,6 +320,7 @@ def main():
     check_refit()
     check_degenerate()
     check_stream()
+    check_registers()
     if failures:
         print(f"SELF-TEST FAIL ({len(failures)}): {', '.join(failures)}")
         return 1

@@ -46,8 +46,8 @@ package gme_pkg;
   parameter int BIST_ADDRESS_BITS = 9;
 
   // Identification
-  parameter logic [31:0] TAP_IDCODE = 32'h10C4E001;
-  parameter logic [31:0] AHB_ID = 32'h474D4501;
+  parameter logic [31:0] TAP_IDCODE = 32'h20C4E001;
+  parameter logic [31:0] AHB_ID = 32'h474D4502;
 
   // Step a Galois LFSR once
   function automatic logic [15:0] lfsr_step(input logic [15:0] state);

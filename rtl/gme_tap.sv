@@ -82,15 +82,24 @@ module gme_tap (
   always_ff @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin
       instruction_shift_q <= 4'b0001;
-      instruction_q <= IDCODE;
     end else begin
       case (state_q)
-        TEST_LOGIC_RESET: instruction_q <= IDCODE;
-        CAPTURE_IR:       instruction_shift_q <= 4'b0001;
-        SHIFT_IR:         instruction_shift_q <= {tdi, instruction_shift_q[3:1]};
-        UPDATE_IR:        instruction_q <= instruction_shift_q;
-        default:          ;
+        CAPTURE_IR: instruction_shift_q <= 4'b0001;
+        SHIFT_IR:   instruction_shift_q <= {tdi, instruction_shift_q[3:1]};
+        default:    ;
       endcase
+    end
+  end
+
+  // IEEE 1149.1 latches the instruction on the falling edge of tck in Update-IR, and resets it to IDCODE on the
+  // falling edge in Test-Logic-Reset.
+  always_ff @(negedge clock or negedge reset_n) begin
+    if (!reset_n) begin
+      instruction_q <= IDCODE;
+    end else if (state_q == TEST_LOGIC_RESET) begin
+      instruction_q <= IDCODE;
+    end else if (state_q == UPDATE_IR) begin
+      instruction_q <= instruction_shift_q;
     end
   end
 
@@ -143,7 +152,9 @@ module gme_tap (
   end
 
   // Update the control and test-mode registers
-  always_ff @(posedge clock or negedge reset_n) begin
+  // They take the shifted value on the falling edge of tck in Update-DR and clear on the falling edge in
+  // Test-Logic-Reset, as IEEE 1149.1 places the update and the reset of a data register's parallel output.
+  always_ff @(negedge clock or negedge reset_n) begin
     if (!reset_n) begin
       bist_control_q <= 2'b00;
       test_mode_q <= 1'b0;

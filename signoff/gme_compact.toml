@@ -3,7 +3,7 @@ include = "signoff/gme_compact.limits.toml"
 # Release 2.0: release 1.2's function on the compact outline
 # The design is the patched copy of release 1.2 that make eco-source writes, and the layout is the derivative's own
 # flow in build/compact.
-design = "build/eco/src/design.json"
+design = "build/source/design.json"
 
 # Double every tool's time-out, for 46,000 cells and 13 macros
 patience = 2
@@ -44,7 +44,7 @@ sdc = ["constraints/gme_mbist.sdc"]
 # and power use it too.
 [[macro]]
 name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
-model = ["build/eco/src/tb/gme_sram_fault_model.sv"]
+model = ["build/source/tb/gme_sram_fault_model.sv"]
 
 [[macro]]
 name = "RM_IHPSG13_1P_256x48_c2_bm_bist"

@@ -34,8 +34,8 @@ COMPACT_SDC := $(SDC)
     compact-corridor-density compact-trial
 
 # Synthesize release 1.2's patched copy with the frozen synthesis script
-compact-synth: eco-source
-	$(call compact_stage,synth,flow/synth.tcl $(ECO_SOURCE)/design.json $(ECO_RTL_FILES),$(COMPACT)/gme_synth.v,env BUILD_DIR=$(COMPACT) RTL_FILES="$(ECO_RTL_FILES)" yosys -c flow/synth.tcl,$(CLOCK_PERIOD_PS))
+compact-synth: source
+	$(call compact_stage,synth,flow/synth.tcl $(SOURCE)/design.json $(SOURCE_RTL_FILES),$(COMPACT)/gme_synth.v,env BUILD_DIR=$(COMPACT) RTL_FILES="$(SOURCE_RTL_FILES)" yosys -c flow/synth.tcl,$(CLOCK_PERIOD_PS))
 	@grep -E "cells$$|Chip area" $(COMPACT)/reports/synth_stat.txt | tail -n 2
 
 compact-floorplan: compact-synth
@@ -179,7 +179,7 @@ compact-overview-picture: compact-final
 # Scan chain definition of the derivative
 compact-chain-definition: compact-final
 	@mkdir -p $(COMPACT_VIEWS)
-	@if env DATABASE=$(COMPACT)/gme_final.odb DEFINITION=$(COMPACT_VIEWS)/gme_scan_chains.txt SOURCE=$(ECO_SOURCE) \
+	@if env DATABASE=$(COMPACT)/gme_final.odb DEFINITION=$(COMPACT_VIEWS)/gme_scan_chains.txt SOURCE=$(SOURCE) \
 	        openroad -threads 1 -exit scripts/chain_definition.tcl > $(COMPACT_LOGS)/chain-definition.log 2>&1; then \
 	    grep "^chain_definition:" $(COMPACT_LOGS)/chain-definition.log | grep -v reading; \
 	else \
@@ -216,7 +216,7 @@ compact-views-compare-typical: eco-views-compare
 COMPACT_OWN_CHECKS := scan-chains scan-shift reset-x insertion-delay hold-buffers power-runs compact-placed-floorplan \
     mbist-netlist chain-replay power-modes
 COMPACT_CHECK_SETTINGS := CHECKS=$(COMPACT)/checks CHECK_DB=$(COMPACT)/gme_final.odb CHECK_AHB_ID=474D4502 \
-    CHECK_IDCODE=20C4E001 CHECK_OTHER_AHB_ID=474D4501 CHECK_OTHER_IDCODE=10C4E001 CHECK_SOURCE=$(ECO_SOURCE) \
+    CHECK_IDCODE=20C4E001 CHECK_OTHER_AHB_ID=474D4501 CHECK_OTHER_IDCODE=10C4E001 CHECK_SOURCE=$(SOURCE) \
     CHECK_CONFIG=signoff/gme_compact.toml CHECK_DEFINITION=$(COMPACT_VIEWS)/gme_scan_chains.txt \
     CHECK_PLACED=$(COMPACT)/gme_stitch.odb CHECK_FLOW_SCRIPTS="flow/*.tcl flow/compact/*.tcl"
 

@@ -1,4 +1,4 @@
-"""Point a patched copy's design.json at the copied files."""
+"""Point the source copy's design.json at the copied files."""
 
 import json
 import pathlib
