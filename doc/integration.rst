@@ -14,6 +14,12 @@ corner and a worst hold slack of +0.036 ns at the fast corner. DRC and LVS are c
 capacitance or fanout limit. The clock insertion delay of ``test_clk`` in ``shift``, which release 1.0 missed at
 3.455 ns, reaches 2.824 ns against the specification's 3.0 ns.
 
+The setup and hold figures of every release rest on revision 0.1.3 of the standard-cell Liberty (13 June 2025),
+which the sign-off command reads and to which the flow was aligned. The kit ships revision 0.1.4 (4 November
+2025) at every corner. On the final database of the clean run of commit 43675b9, which built release 1.1's design
+with the incremental ECO, the record "Flow and sign-off timing correlation" measured the worst setup path 0.29 ns
+slower with 0.1.4 (-0.220 ns against +0.066 ns of slack). No release was timed or signed off with 0.1.4.
+
 Release 1.2
 -----------
 
@@ -201,9 +207,12 @@ reset          minimum        release                                  clears
                running                                                 once and ``seed_data`` goes to zero.
 ``hresetn``    1 ``hclk``     synchronously to ``hclk``, as AMBA       the thresholds (to 128 and 16), STATUS and
                cycle          requires, within the 5.5 ns input budget the model registers
-``trst_n``     1 ``tck``      away from the rising edge of ``tck``,    the TAP controller (Test-Logic-Reset, IDCODE
-               cycle          within the 22.5 ns input budget          selected), BIST_CONTROL and TEST_MODE, which
-                                                                       ends a BIST run and scan mode
+``trst_n``     1 ``tck``      within the 22.5 ns input budget after a  the TAP controller (Test-Logic-Reset, IDCODE
+               cycle          rising edge of ``tck``, which also keeps selected), BIST_CONTROL and TEST_MODE, which
+                              the release 2.5 ns ahead of the falling  ends a BIST run and scan mode
+                              edge, on which the instruction,
+                              BIST_CONTROL, TEST_MODE and ``tdo``
+                              registers act
 ============== ============== ======================================== ============================================
 
 After ``core_rst_n`` rises the core clears both histogram memories and raises ``vec_ready`` 259 core cycles later,
@@ -211,7 +220,8 @@ unless a BIST run has started since. The AHB registers, the models held for the 
 values through a core reset. A core reset does not stop the fabric, and ``hresetn`` does not stop the core's
 fields. The slave takes a transfer in the first ``hclk`` cycle after ``hresetn`` rises. ``trst_n`` leaves the
 results of a finished BIST run in the core. Note that Test-Logic-Reset reached through ``tms`` (five ``tck``
-cycles with ``tms`` high) clears BIST_CONTROL and TEST_MODE in the same way as ``trst_n``.
+cycles with ``tms`` high) also clears BIST_CONTROL and TEST_MODE, on the falling edge of ``tck`` in that state,
+where ``trst_n`` clears them at once.
 
 Power
 -----
@@ -302,10 +312,9 @@ mode       TAP setting                                     clocks
 TAP
 ~~~
 
-The TAP has a 4-bit instruction register, which captures 0001, and Test-Logic-Reset selects IDCODE. TDI and TMS
-are sampled on the rising edge of ``tck`` and TDO changes on the falling edge. Every register shifts its least
-significant bit first. ``tdo_en`` is high while the controller is in Shift-IR or Shift-DR. The TAP has no
-boundary-scan register.
+The TAP has a 4-bit instruction register, which captures 0001. TDI and TMS are sampled on the rising edge of
+``tck`` and TDO changes on the falling edge. Every register shifts its least significant bit first. ``tdo_en`` is
+high while the controller is in Shift-IR or Shift-DR. The TAP has no boundary-scan register.
 
 ============= ====== ====== ===========================================================================
 instruction   code   length data register
@@ -318,7 +327,10 @@ TEST_MODE     0100   1      bit 0 scan mode
 BYPASS        1111   1      captures 0, and every code not listed selects it
 ============= ====== ====== ===========================================================================
 
-BIST_CONTROL and TEST_MODE capture their current value in Capture-DR and take the shifted value in Update-DR.
+The instruction register takes the shifted instruction on the falling edge of ``tck`` in Update-IR. BIST_CONTROL
+and TEST_MODE capture their current value in Capture-DR and take the shifted value on the falling edge of ``tck``
+in Update-DR. If you stop ``tck`` at 0 after that edge, the update has happened. Test-Logic-Reset selects IDCODE
+and clears BIST_CONTROL and TEST_MODE on the falling edge of ``tck`` in that state, and ``trst_n`` does so at once.
 
 Scan
 ~~~~
@@ -345,8 +357,9 @@ The lockup latch adds no shift cycle, so 344 cycles of ``test_clk`` load every c
 25 MHz a load takes 13.76 us. To run scan patterns:
 
 #. Hold ``core_clk``, ``hclk``, ``test_clk`` and ``scan_en`` low, and hold ``core_rst_n`` and ``hresetn`` low.
-#. Reset the TAP with ``trst_n``, then load TEST_MODE with 1 (instruction 0100). The clock multiplexers now select
-   ``test_clk``, the macros are held idle and the core reset follows ``core_rst_n`` directly.
+#. Reset the TAP with ``trst_n``, then load TEST_MODE with 1 (instruction 0100). From the falling edge of ``tck``
+   in Update-DR the clock multiplexers select ``test_clk``, the macros are held idle and the core reset follows
+   ``core_rst_n`` directly.
 #. Release ``core_rst_n`` and ``hresetn``.
 #. Shift with ``scan_en`` high. Drive ``scan_in`` within 18 ns after each rising edge of ``test_clk``, and strobe
    ``scan_out`` from 22 ns after the rising edge up to the next one.
@@ -438,7 +451,8 @@ the same time. To run it:
 
 #. Run ``core_clk`` at 8.47 ns with ``core_rst_n`` released and TEST_MODE 0.
 #. Load BIST_CONTROL (instruction 0010) with 01 for the BIST port or 11 for the functional port. The run starts
-   within 4 core cycles of Update-DR, ``vec_ready`` goes low within 5, and fields in flight are lost.
+   within 4 core cycles of the falling edge of ``tck`` in Update-DR, and ``vec_ready`` goes low within 5. Fields
+   in flight are lost. You may stop ``tck`` at 0 after that edge.
 #. Wait 5,127 core cycles (43.4 us, about 870 ``tck`` cycles), or poll BIST_STATUS (instruction 0011) until
    bit 0 is 1. Done reaches BIST_STATUS 3 ``tck`` cycles after the core sets it.
 #. Read the flags and addresses from BIST_STATUS. They read zero until done is set.
@@ -626,10 +640,11 @@ Compact derivative (release 2.0)
 
 Release 2.0 carries release 1.2's function on a smaller die for a chip that needs a lower die cost. Its netlist is
 release 1.2's RTL synthesized again, so every port, register, reset, mode and timing budget in these notes holds
-for it unchanged, and it reads the same identifiers as release 1.2 (ID register 0x474D4502, IDCODE 0x20C4E001).
-Only the outline, the pin positions and the grid taps differ. ``make compact-views`` writes its views into
-``build/compact/views`` with the same steps and checks as release 1.2's. Release 2.0 is commit 4f3af19, signed
-off in its release run (runs/compact_release.rst), whose views these notes describe.
+for it unchanged apart from the TAP's update edge (see Release 2.1), and it reads the same identifiers as release
+1.2 (ID register 0x474D4502, IDCODE 0x20C4E001). Only the outline, the pin positions and the grid taps differ.
+``make compact-views`` writes its views into ``build/compact/views`` with the same steps and checks as release
+1.2's. Release 2.0 is commit 4f3af19, signed off in its release run (runs/compact_release.rst), whose views these
+notes describe.
 
 The die is 1,842.24 x 1,319.22 um (2.430 mm\ :sup:`2`), with the core 1.92 um in from the east and west edges and
 3.78 um in from the north and south edges. The pins keep their sides, layers, shapes and minimum pitches:
@@ -689,3 +704,15 @@ Keep 1.6% of the supply per rail for the block when you divide the chip's budget
 Every Liberty view of the derivative lies within 1.9 ps of flat timing, in every mode at the slow, typical and fast
 corners. Unlike release 1.2's, its typical views are compared with flat timing too (``make compact-views``).
 
+Release 2.1
+-----------
+
+Release 2.1 is release 2.0's compact layout built again from RTL with one change in the TAP. Its instruction
+register, BIST_CONTROL and TEST_MODE take their value on the falling edge of ``tck`` in Update-IR and Update-DR
+and clear on the falling edge of ``tck`` in Test-Logic-Reset, as IEEE 1149.1 places them and as these notes
+describe, and ``trst_n`` still clears them at once. Its ports, registers and budgets are otherwise those of
+release 2.0. The figures in these notes are those of the earlier releases.
+
+Releases 1.1, 1.2 and 2.0 update these registers on the rising edge of ``tck`` that leaves Update-DR, Update-IR or
+Test-Logic-Reset, half a ``tck`` cycle late. In those releases a BIST run does not start while ``tck`` is stopped
+in Update-DR, and Test-Logic-Reset reached through ``tms`` with ``tck`` then stopped does not end a run.

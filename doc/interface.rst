@@ -6,7 +6,9 @@ the vector input and the seed output, which run on ``core_clk`` and face the loc
 the AHB-Lite slave on ``hclk``, through which you set the field thresholds and read back the newest model. The
 south edge carries the IEEE 1149.1 TAP on ``tck`` and the scan ports. The behaviour behind the ports is given in
 the Roanoke-GME specification; this description gives what you see at the ports and is meant to be verified from.
-It describes release 1.2, and the section "Release 1.1" at the end lists where release 1.1 differs.
+It describes release 2.1. Releases 1.2 and 2.0 differ from it only in the edge on which the TAP updates its
+registers (Roanoke-GME integration notes, section "Release 2.1"), and the section "Release 1.1" at the end lists
+where release 1.1 differs as well.
 
 Ports
 -----
@@ -177,7 +179,8 @@ which change on the falling edge of ``tck``. No output depends combinationally o
      - 1
      - ``tck``
      - south
-     - TAP reset, active low, acts directly; release it away from the rising edge of ``tck``
+     - TAP reset, active low, acts directly; release it within the input budget after a rising edge of ``tck``
+       (Roanoke-GME integration notes, section Resets)
      - 
    * - ``tms``
      - in
@@ -243,23 +246,23 @@ A vector is transferred at a rising edge of ``core_clk`` at which ``vec_valid`` 
 high. Once you raise ``vec_valid``, keep it high and keep ``vec_data`` stable until the vector is transferred.
 You may leave gaps between vectors. ``vec_ready`` is a register output and does not wait for ``vec_valid``.
 
-Within a field, ``vec_ready`` is low in the cycle after each transferred vector, so the block takes at most one
-vector every two cycles. It stays low after the vector with ``end_of_field`` until the field is closed. A field
-that ends before its 2,040th vector is padded with zero words at one block per cycle, with ``vec_ready`` low, and
-gets the short status bit. Vectors after the 2,040th of a field are taken and discarded until ``end_of_field``
-arrives, and the field gets the long status bit.
+Within a field, ``vec_ready`` is low in the cycle after each transferred vector and high in every other cycle.
+It stays low after the vector with ``end_of_field`` until the field is closed. A field that ends before its
+2,040th vector is padded with zero words at one block per cycle, with ``vec_ready`` low, and gets the short
+status bit. Vectors after the 2,040th of a field are taken and discarded until ``end_of_field`` arrives, and the
+field gets the long status bit.
 
 At the start of every field, ``vec_ready`` stays low until all of the following hold (the specification,
 section Field acceptance):
 
-* the core is out of reset and has cleared both histogram memories, about 260 cycles after ``core_rst_n``
-  rises,
+* the core is out of reset and has cleared both histogram memories (``vec_ready`` rises at the 259th rising
+  edge of ``core_clk`` after ``core_rst_n`` is released),
 * no BIST run is active or has run since the last core reset,
 * the previous field has left the verify array, and
 * the previous field's refit has started.
 
-The first vector taken after that is the new field's first vector, and both thresholds are sampled from the
-core copy at that edge.
+``vec_ready`` rises within two cycles once all of these hold. The first vector taken after that is the new
+field's first vector, and both thresholds are sampled from the core copy at that edge.
 
 Seed output
 -----------
@@ -279,8 +282,9 @@ word   contents
 seed   ``{end_of_field, 8'hFF, v[10:0], u[11:0]}``
 ====== ==============================================
 
-Without back-pressure, header word 0 of a field is valid within 32,000 core cycles of the transfer of the
-field's last vector. The bench reports the worst case as ``FIGURE model_latency_cycles``.
+Header word 0 of a field is valid within 32,000 core cycles of the transfer of the field's last vector, with
+``seed_ready`` high from the field's last vector to its header word 0. The bench reports the worst case as
+``FIGURE model_latency_cycles``.
 
 AHB-Lite registers
 ------------------
@@ -313,12 +317,13 @@ address  register               access reset        contents
 0x004    CONF_THRESHOLD         RW     0x00000080   bits 7:0 confidence threshold, other bits read zero
 0x008    RESIDUAL_THRESHOLD     RW     0x00000010   bits 11:0 residual threshold, other bits read zero
 0x00C    STATUS                 RO     0            bits 15:0 models received since ``hresetn``, wrapping;
-                                                    bit 16 set once a model has been received
+                                                    bit 16 set once a model has been received, other bits
+                                                    read zero
 0x010    MODEL_T                RO     0            ``{ty, tx}`` of the newest model; a read also copies MODEL_AB,
                                                     MODEL_INFO and MODEL_FIELD of that model into the snapshot
 0x014    MODEL_AB               RO     0            ``{b, a}`` of the snapshot
 0x018    MODEL_INFO             RO     0            ``{status[15:0], count[15:0]}`` of the snapshot
-0x01C    MODEL_FIELD            RO     0            bits 15:0 field number of the snapshot
+0x01C    MODEL_FIELD            RO     0            bits 15:0 field number of the snapshot, other bits read zero
 ======== ====================== ====== ============ ==================================================================
 
 Fields are numbered from 0 after each core reset, in the order in which their models leave the refit. A model is
@@ -333,10 +338,11 @@ TAP
 
 The TAP controller follows the IEEE 1149.1 state machine with a 4-bit instruction register, which captures 0001.
 The block has no boundary-scan register, so SAMPLE/PRELOAD and EXTEST are not implemented, and the manufacturer
-field of IDCODE is zero. After ``trst_n`` or five
-``tck`` cycles with ``tms`` high, the controller is in Test-Logic-Reset and the instruction is IDCODE. TDI and
-TMS are sampled on the rising edge of ``tck``, and TDO changes on the falling edge. Every code not listed selects
-BYPASS.
+field of IDCODE is zero. After ``trst_n`` or five ``tck`` cycles with ``tms`` high, the controller is in
+Test-Logic-Reset. The instruction becomes IDCODE at once with ``trst_n``, and otherwise on the falling edge of
+``tck`` in Test-Logic-Reset. TDI and TMS are sampled on the rising edge of ``tck``, and TDO changes on the falling
+edge. A shifted instruction takes effect on the falling edge of ``tck`` in Update-IR. Every code not listed
+selects BYPASS.
 
 ============= ====== ====== ==========================================================================
 instruction   code   length data register
@@ -350,16 +356,16 @@ TEST_MODE     0100   1      bit 0 scan mode
 BYPASS        1111   1      captures 0
 ============= ====== ====== ==========================================================================
 
-BIST_CONTROL and TEST_MODE capture their current value in Capture-DR and take the shifted value in Update-DR.
-Both clear whenever the controller is in Test-Logic-Reset, which ``trst_n`` or five ``tck`` cycles with ``tms`` high
-reach, so a return to Test-Logic-Reset ends scan mode and any BIST run. The macro order of BIST_STATUS is field 0 banks 0 to 3, field 1 banks 0 to 3, histogram
-0 and 1, candidate store 0 and 1, and the hypothesis memory.
+BIST_CONTROL and TEST_MODE capture their current value in Capture-DR and take the shifted value on the falling
+edge of ``tck`` in Update-DR. You may stop ``tck`` at 0 after that edge, because the update has then happened.
+Both clear on the falling edge of ``tck`` in Test-Logic-Reset, or at once with ``trst_n``, so a return to
+Test-Logic-Reset ends scan mode and any BIST run. The macro order of BIST_STATUS is field 0 banks 0 to 3, field 1
+banks 0 to 3, histogram 0 and 1, candidate store 0 and 1, and the hypothesis memory.
 
 To run memory BIST, load BIST_CONTROL with the run bit set and the port bit chosen (0 for the BIST port, 1 for the
-functional port). The run starts on the rising edge of
-the run bit after two ``core_clk`` synchronizer stages and takes 5,127 core cycles. Done reaches BIST_STATUS
-through two ``tck`` stages, and the results hold until the next run or core reset. Clear the run bit, then reset
-the core before functional use.
+functional port). The run starts on the rising edge of the run bit after two ``core_clk`` synchronizer stages and
+takes 5,127 core cycles. Done reaches BIST_STATUS through two ``tck`` stages, and the results hold until the next
+run or core reset. Clear the run bit, then reset the core before functional use.
 
 Scan mode is set through TEST_MODE while ``core_rst_n`` and ``hresetn`` are low or their clocks are stopped. The
 chains then shift on ``test_clk`` with ``scan_en`` high. The TAP is not on the chains.
@@ -369,6 +375,10 @@ Timing across clock domains
 
 The thresholds and the models cross between ``hclk`` and ``core_clk`` through four-phase request and acknowledge
 handshakes with two-stage synchronizers. The figures below are what you can observe at the ports.
+
+Each clock may run slower than its rated period, and the bounds below, taken as times, then grow by the largest
+ratio of a clock's period to its rated one. ``core_clk`` and ``hclk`` may each be stopped low and restarted, and
+the bounds then count from the restart.
 
 .. list-table::
    :header-rows: 1
@@ -391,10 +401,12 @@ handshakes with two-stage synchronizers. The figures below are what you can obse
      - at most 6 core cycles
    * - model to STATUS and MODEL_T
      - A model is readable in STATUS and MODEL_T at most 60 ns after the core edge at which it leaves the
-       refit. Header word 0 becomes valid on ``seed_data`` after that edge, so the bound also holds from it.
+       refit. Header word 0 becomes valid on ``seed_data`` after that edge, so the bound also holds from it. A
+       model that leaves the refit while ``hclk`` is stopped or ``hresetn`` is low is readable, and counted in
+       STATUS, within 300 ns after ``hclk`` restarts or ``hresetn`` rises.
      - at most 39 ns
    * - BIST_CONTROL run bit to the run
-     - The run starts within 4 core cycles of the Update-DR edge.
+     - The run starts within 4 core cycles of the falling edge of ``tck`` in Update-DR.
      -
    * - BIST done to BIST_STATUS
      - Done is captured in BIST_STATUS from 3 ``tck`` cycles after the core sets it.
@@ -448,20 +460,18 @@ Where requests meet
      - The fabric always receives the newest model. Models in between are skipped, so STATUS counts models
        received, not models produced, and MODEL_FIELD can step by more than one.
    * - BIST start during traffic
-     - Fields in flight are lost. ``vec_ready`` goes low within 5 core cycles of the Update-DR edge and stays low
-       until the next core reset. A header, seed stream or AHB model that leaves the core after the start has no
-       meaning. The AHB registers and the core copy of the thresholds are not affected. Reset the core after the
-       run.
+     - Fields in flight are lost. ``vec_ready`` goes low within 5 core cycles of the falling edge of ``tck`` in
+       Update-DR and stays low until the next core reset. A header, seed stream or AHB model that leaves the
+       core after the start has no meaning. The AHB registers and the core copy of the thresholds are not
+       affected. Reset the core after the run.
    * - Core reset while the BIST run bit is set
      - After the release the synchronized run bit rises again and a new run starts. Clear the run bit first.
    * - Run bit cleared during a BIST run
      - The run stops within a few core cycles, with the idle cycles around the change of ``A_BIST_EN``, and ends
-       without done. BIST_STATUS reads done 0, with the fail flags of what the run found before it stopped. The
-       core stays locked until the next core reset. Release 1.1 behaves the same; the bench of release 1.2
-       checks it.
-   * - ``trst_n`` during a BIST run
-     - The run bit clears and the run ends without done. The run cleared the earlier results when it started,
-       so BIST_STATUS reads done 0 with no fail flags until the next complete run. The core stays locked until
+       without done. BIST_STATUS reads zero. The core stays locked until the next core reset.
+   * - ``trst_n`` or Test-Logic-Reset during a BIST run
+     - The run bit clears, at once with ``trst_n`` or on the falling edge of ``tck`` in Test-Logic-Reset, and the
+       run ends without done. BIST_STATUS reads zero until the next complete run. The core stays locked until
        the next core reset.
    * - ``seed_ready`` held low while the next fields arrive
      - The stalled field's seed unit keeps its place. The next field is accepted, and so is the one after it,
@@ -486,13 +496,13 @@ reset           minimum       effect at the ports
 =============== ============= ==========================================================================
 ``core_rst_n``  3 core cycles ``vec_ready`` and ``seed_valid`` go low at once and ``seed_data`` goes to zero.
                               Fields in flight are lost, and a seed stream stops where it was. ``vec_ready``
-                              rises about 260 cycles after the release. The AHB registers and the model
-                              registers keep their values.
+                              rises at the 259th rising edge of ``core_clk`` after ``core_rst_n`` is
+                              released. The AHB registers and the model registers keep their values.
 ``hresetn``     1 hclk cycle  The AHB registers return to their reset values and the model registers and
                               STATUS clear. The core keeps running its fields. A transfer in the first cycle
                               after the release is taken.
 ``trst_n``      1 tck cycle   The controller enters Test-Logic-Reset with IDCODE selected, and BIST_CONTROL
-                              and TEST_MODE clear. The core keeps the results of a finished run.
+                              and TEST_MODE clear at once. The core keeps the results of a finished run.
 =============== ============= ==========================================================================
 
 The tables below give the outcome of a reset in each phase of the two handshakes. A phase is named by the levels
@@ -555,12 +565,14 @@ The minimum lengths matter for these outcomes. After ``core_rst_n`` falls, the c
 again only after the 3 cycles of reset and its two-stage release, about 42 ns, while the fabric closes a
 transfer within 30 ns of a short acknowledge. After ``hresetn``, the fabric sends nothing until its acknowledge
 input has been low for 8 ``hclk`` cycles, and the core sends a model only after its acknowledge input has been low
-for 8 ``core_clk`` cycles. Both waits cover a request that the other side had synchronized before the reset.
+for 8 ``core_clk`` cycles. Both waits cover a request that the other side had synchronized before the reset. A
+model that leaves the refit while ``hresetn`` is low is received after the release, within the bound given under
+Timing across clock domains.
 
 Release 1.1
 -----------
 
-Release 1.1 has the same ports and timing. It differs in three points:
+Release 1.1 has the same ports and timing as release 1.2. It differs from release 1.2 in three points:
 
 * ``hreadyout`` is tied high and ``hresp`` tied to OKAY, so no transfer gets an ERROR response. A write to a
   read-only or unmapped word is ignored and a read of an unmapped word returns zero, both with OKAY.

@@ -133,7 +133,8 @@ Latency
 ~~~~~~~
 
 The latency is counted from the acceptance of a field's last vector to the cycle in which the first header word
-is valid on ``seed_data``, with ``seed_ready`` high and no earlier field ahead of it.
+is valid on ``seed_data``, with ``seed_ready`` high from the field's last vector to its header word 0 and no
+earlier field ahead of it.
 
 ============================================== ========= ========= =========
 step (core cycles)                              H = 3     H = 4     H = 5
@@ -426,13 +427,13 @@ reset           minimum    effect
                            core cycles of the release, and the model registers are cleared. The core keeps running its
                            fields. A transfer in the first cycle after release is taken.
 ``trst_n``      1 cycle    Acts directly on the TAP controller, which enters Test-Logic-Reset. The
-                of tck     instruction becomes IDCODE and the test-mode and BIST control registers clear,
-                           which ends a BIST run. The core keeps its BIST results.
+                of tck     instruction becomes IDCODE and the test-mode and BIST control registers clear at
+                           once, which ends a BIST run. The core keeps its BIST results.
 =============== ========== ================================================================================
 
 While ``core_rst_n`` is low, ``vec_ready`` and ``seed_valid`` are low. While ``hresetn`` is low, ``hreadyout`` is
-high, ``hresp`` is OKAY and ``hrdata`` is zero. ``trst_n`` should be released away from the rising edge of
-``tck``.
+high, ``hresp`` is OKAY and ``hrdata`` is zero. ``trst_n`` must be released within its input budget after a
+rising edge of ``tck`` (Roanoke-GME integration notes, section Resets).
 
 Test
 ----
@@ -479,8 +480,11 @@ TEST_MODE    0100   1      bit 0 scan mode
 BYPASS       1111   1
 ============ ====== ====== ===================================================================
 
-Every other code selects BYPASS. The instruction register captures 0001. BIST_CONTROL and TEST_MODE capture
-their current value and take the shifted value at Update-DR.
+Every other code selects BYPASS. The instruction register captures 0001 and takes the shifted instruction on the
+falling edge of ``tck`` in Update-IR. BIST_CONTROL and TEST_MODE capture their current value in Capture-DR and
+take the shifted value on the falling edge of ``tck`` in Update-DR, so the update has happened when ``tck`` is
+stopped at 0 after that edge. Test-Logic-Reset sets the instruction to IDCODE and clears BIST_CONTROL and
+TEST_MODE on the falling edge of ``tck`` in that state, and ``trst_n`` does so at once.
 
 Floorplan
 ---------
