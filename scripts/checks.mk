@@ -1,10 +1,10 @@
 # Own sign-off checks
 
 # Database and folders
-# Every check reads CHECK_DB (make own-checks CHECK_DB=build/flow/gme_cts.odb for an earlier stage) and writes
+# Every check reads CHECK_DB (make own-checks CHECK_DB=build/compact/gme_cts.odb for an earlier stage) and writes
 # into a folder named after it. The fault tests break copies of the same database.
 CHECKS := build/checks
-CHECK_DB ?= build/flow/gme_final.odb
+CHECK_DB ?= build/compact/gme_final.odb
 CHECK_NAME := $(basename $(notdir $(CHECK_DB)))
 CHECK_DIR := $(CHECKS)/$(CHECK_NAME)
 CHECK_THREADS ?= 3
@@ -13,15 +13,13 @@ OPENROAD_CHECK := openroad -threads $(CHECK_THREADS) -exit
 
 # Release of the database
 # The benches read the identifiers, and the power runs and the fault model the sources, of the release that CHECK_DB
-# belongs to. The defaults are release 1.1's. The ECO release is checked with
-#   make own-checks CHECK_DB=build/eco/gme_eco_final.odb CHECK_AHB_ID=474D4502 CHECK_IDCODE=20C4E001 \
-#       CHECK_SOURCE=build/eco/src CHECK_CONFIG=signoff/gme_eco.toml CHECK_FLOW_SCRIPTS="flow/*.tcl flow/eco/*.tcl"
-CHECK_AHB_ID ?= 474D4501
-CHECK_IDCODE ?= 10C4E001
-CHECK_OTHER_AHB_ID ?= 474D4502
-CHECK_OTHER_IDCODE ?= 20C4E001
-CHECK_SOURCE ?= .
-CHECK_CONFIG ?= signoff/gme.toml
+# belongs to, and a second run with release 1.1's identifiers must fail. make compact-own-checks sets them all.
+CHECK_AHB_ID ?= 474D4502
+CHECK_IDCODE ?= 20C4E001
+CHECK_OTHER_AHB_ID ?= 474D4501
+CHECK_OTHER_IDCODE ?= 10C4E001
+CHECK_SOURCE ?= build/source
+CHECK_CONFIG ?= signoff/gme_compact.toml
 
 # Simulation models
 STDCELL_LIBERTY := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
@@ -169,7 +167,7 @@ reset-x-fails: $(CHECK_DIR)/fault_reset/reset_x.vvp $(CHECK_DIR)/reset_x.vvp
 # Chain definition replay
 # The replay reads the hand-off definition, not the one that scan-chains writes, and fails at the generator on a
 # line that it cannot read and at the build on an instance that the netlist does not have.
-CHECK_DEFINITION ?= $(VIEWS)/gme_scan_chains.txt
+CHECK_DEFINITION ?= build/compact/views/gme_scan_chains.txt
 CHAIN_REPLAY_MODELS := $(STDCELL_VERILOG)/sg13g2_udp.v $(CHECKS)/models/sg13g2_stdcell_delayed.v $(SRAM_MODELS)
 CHAIN_REPLAY_INPUTS := $(CHECK_DIR)/gme.v $(CHECKS)/models/sg13g2_stdcell_delayed.v scripts/sim/chain_replay.py \
     scripts/sim/chain_replay_tb.sv
@@ -340,15 +338,16 @@ power-modes-fails: $(CHECK_DB)
 # Hand-off timing, every mode at both sign-off corners
 # Each mode and corner is timed in a session of its own on the sign-off extraction of the same build.
 HANDOFF_DIR := $(CHECKS)/handoff_timing
-SIGNOFF_DIR ?= build/signoff/gme
+SIGNOFF_DIR ?= build/signoff/gme_compact
+HANDOFF_BUILD ?= build/compact
 
 .PHONY: handoff-timing
-handoff-timing: $(BUILD)/gme_final.odb
+handoff-timing: $(HANDOFF_BUILD)/gme_final.odb
 	@mkdir -p $(HANDOFF_DIR)
 	@status=0; \
 	for mode in $(CHECK_MODES); do for corner in slow fast; do \
 	    log=$(HANDOFF_DIR)/handoff_timing_$${mode}_$$corner.log; \
-	    env BUILD_DIR=$(BUILD) SIGNOFF_DIR=$(SIGNOFF_DIR) REPORT_DIR=$(HANDOFF_DIR) MODE=$$mode CORNER=$$corner THREADS=2 \
+	    env BUILD_DIR=$(HANDOFF_BUILD) SIGNOFF_DIR=$(SIGNOFF_DIR) REPORT_DIR=$(HANDOFF_DIR) MODE=$$mode CORNER=$$corner THREADS=2 \
 	        openroad -threads 2 -exit scripts/handoff_timing.tcl > $$log 2>&1 || status=1; \
 	    grep "^handoff_timing:" $$log | grep -v "reading\|wrote" || status=1; \
 	done; done; \
@@ -416,12 +415,9 @@ mbist-record:
 
 # Floorplan targets on the placed database
 # The targets hold at placement, so the check reads the placed stage that CHECK_DB grew from rather than CHECK_DB,
-# whose clock tree and repair cells raise the utilization (58.0% on release 1.1's final database, 56.3% placed).
-# An ECO release is not placed again. It keeps CHECK_PLACED at release 1.1's placed database, since the ECO
-# configuration's frozen table holds its outline, pins and placement to release 1.1, and adds its own scripts to
-# CHECK_FLOW_SCRIPTS for the signal layers.
-CHECK_PLACED ?= build/flow/gme_stitch.odb
-CHECK_FLOW_SCRIPTS ?= flow/*.tcl
+# whose clock tree and repair cells raise the utilization.
+CHECK_PLACED ?= build/compact/gme_stitch.odb
+CHECK_FLOW_SCRIPTS ?= flow/*.tcl flow/compact/*.tcl
 
 placed-floorplan: $(CHECK_PLACED)
 	@mkdir -p $(CHECK_DIR)

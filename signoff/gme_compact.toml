@@ -1,8 +1,8 @@
 include = "signoff/gme_compact.limits.toml"
 
-# Release 2.0: release 1.2's function on the compact outline
-# The design is the patched copy of release 1.2 that make eco-source writes, and the layout is the derivative's own
-# flow in build/compact.
+# The compact derivative
+# The design is the source copy that make source writes, with the bench patch applied, and the layout is the
+# derivative's own flow in build/compact.
 design = "build/source/design.json"
 
 # Double every tool's time-out, for 46,000 cells and 13 macros

@@ -1,7 +1,8 @@
-# Release 2.0: the compact derivative
+# The compact derivative
 
-# Release 1.2's RTL, synthesized with the frozen synthesis script, on its own outline. The stages are release 1.1's
-# scripts, which read their database folder from BUILD_DIR, apart from the floorplan, which is the derivative's own.
+# The source copy's RTL, synthesized with the frozen synthesis script, on the derivative's own outline. The stages
+# are release 1.1's scripts, which read their database folder from BUILD_DIR, apart from the floorplan and the clock
+# select stage, which are the derivative's own.
 COMPACT := build/compact
 COMPACT_STAMPS := $(COMPACT)/stamps
 COMPACT_LOGS := $(COMPACT)/logs
@@ -33,7 +34,7 @@ COMPACT_SDC := $(SDC)
     $(addprefix compact-timing-,$(MODES)) compact-cts compact-global-route compact-congestion-map compact-picture \
     compact-corridor-density compact-trial
 
-# Synthesize release 1.2's patched copy with the frozen synthesis script
+# Synthesize the source copy with the frozen synthesis script
 compact-synth: source
 	$(call compact_stage,synth,flow/synth.tcl $(SOURCE)/design.json $(SOURCE_RTL_FILES),$(COMPACT)/gme_synth.v,env BUILD_DIR=$(COMPACT) RTL_FILES="$(SOURCE_RTL_FILES)" yosys -c flow/synth.tcl,$(CLOCK_PERIOD_PS))
 	@grep -E "cells$$|Chip area" $(COMPACT)/reports/synth_stat.txt | tail -n 2
@@ -187,15 +188,12 @@ compact-chain-definition: compact-final
 	fi
 
 # Hand-off views, written and checked by release 1.2's view steps on the derivative's database
-# The steps' own prerequisites build release 1.2, which the derivative does not need, so the sub-make takes them
-# as done.
 COMPACT_VIEW_SETTINGS := ECO_VIEWS_DB=$(COMPACT)/gme_final.odb ECO_VIEWS_NETLIST=$(COMPACT)/gme_final.v \
     ECO_VIEWS_GDS=$(COMPACT)/gme_final.gds ECO_VIEWS_DIR=$(COMPACT_VIEWS) ECO_VIEWS_REPORTS=$(COMPACT)/reports/views \
     ECO_VIEWS_LOGS=$(COMPACT_LOGS)
 
 compact-views: compact-final compact-chain-definition
-	$(MAKE) --no-print-directory -o eco-final -o eco-chain-definition eco-views-lef eco-views-compare \
-	    compact-views-compare-typical $(COMPACT_VIEW_SETTINGS) THREADS=$(THREADS)
+	$(MAKE) --no-print-directory eco-views-lef eco-views-compare compact-views-compare-typical $(COMPACT_VIEW_SETTINGS) THREADS=$(THREADS)
 
 # Liberty arcs against flat timing at the typical corner too
 # Release 1.2's views compare the slow and fast corners only. The derivative's views also compare the typical
@@ -240,12 +238,19 @@ compact-own-checks-fails: compact-final compact-chain-definition compact-check-f
 # Rebuild the derivative from a clean tree to GDS, and run its views, sign-off and own checks
 # The views, the sign-off and the own checks run side by side once the database is built, each whatever the
 # others' verdicts, and the target fails if any failed. Their logs are in build/signoff/compact_*.log.
+# make compact-layout and make compact-signoff-checks are the two halves, without the clean start.
+.PHONY: compact-layout compact-signoff-checks
 signoff-compact:
 	rm -rf $(COMPACT) build/signoff/gme_compact
-	$(MAKE) compact-trial compact-timing-route compact-final compact-final-picture compact-overview-picture \
-	    compact-chain-definition THREADS=$(THREADS)
+	$(MAKE) compact-layout THREADS=$(THREADS)
+	$(MAKE) compact-signoff-checks THREADS=$(THREADS)
+
+compact-layout: compact-trial compact-timing-route compact-final compact-final-picture compact-overview-picture \
+    compact-chain-definition
+
+compact-signoff-checks: source
 	@mkdir -p $(SIGNOFF_LOGS); rm -f $(SIGNOFF_LOGS)/compact_*.status; status=0; \
-	echo "signoff-compact: views, sign-off and own checks of release 2.0"; \
+	echo "compact-signoff-checks: views, sign-off and own checks of the derivative"; \
 	( $(MAKE) -o compact-chain-definition compact-views THREADS=$(THREADS) > $(SIGNOFF_LOGS)/compact_views.log 2>&1; \
 	    echo $$? > $(SIGNOFF_LOGS)/compact_views.status ) & \
 	( signoff run signoff/gme_compact.toml -j $(THREADS) --record > $(SIGNOFF_LOGS)/compact_signoff.log 2>&1; \
@@ -255,10 +260,10 @@ signoff-compact:
 	wait; \
 	for part in compact_views compact_signoff compact_own_checks; do \
 	    if [ "$$(cat $(SIGNOFF_LOGS)/$$part.status 2>/dev/null)" = 0 ]; then result=passed; else result=FAILED; status=1; fi; \
-	    echo "signoff-compact: $$part $$result, last lines of $(SIGNOFF_LOGS)/$$part.log:"; \
+	    echo "compact-signoff-checks: $$part $$result, last lines of $(SIGNOFF_LOGS)/$$part.log:"; \
 	    tail -n 3 $(SIGNOFF_LOGS)/$$part.log 2>/dev/null; \
 	done; \
-	if [ $$status -ne 0 ]; then echo "signoff-compact: the views, the sign-off or an own check did not pass"; fi; \
+	if [ $$status -ne 0 ]; then echo "compact-signoff-checks: the views, the sign-off or an own check did not pass"; fi; \
 	exit $$status
 
 # The derivative's part of CI: its flow through placement and stitching, its floorplan check and that check's

@@ -1,5 +1,8 @@
 # Release 1.2: functional ECO on the final database of release 1.1
 
+# The Makefile of commit 1f82155 includes this file, with release 1.1's sources in rtl/ and model/. Later commits
+# hold the current release's sources there, with release 1.2's patches folded in, so no make file includes it.
+
 ECO := build/eco
 ECO_SOURCE := $(ECO)/src
 ECO_PATCHES := $(sort $(wildcard eco/*.patch))
