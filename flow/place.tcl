@@ -44,7 +44,13 @@ puts [format "place: %d TAP registers kept in %.0f x %.0f um" $tap_registers \
 # Place timing-driven
 # Cells keep a site of padding on each side, which leaves room for the router's pin access.
 set_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_dfrbpq_2}
+
+# Keep trst_n out of the placer's own buffering
+# The resizer inside timing-driven placement stops with RSZ-2008 (wire step options empty) on a fanout buffer that it
+# gives this net. All the net's loads lie in the TAP region, and repair_design buffers it after placement.
+set_dont_touch [get_nets trst_n]
 global_placement -timing_driven -density $::env(PLACE_DENSITY) -pad_left 1 -pad_right 1
+unset_dont_touch [get_nets trst_n]
 
 # Drop the TAP region once placed
 # The detailed placer crashes on a group with cell padding, and the registers stay near where the region put them.
