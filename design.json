@@ -102,8 +102,7 @@
       "+test=reset_core +seed=1",
       "+test=reset_model",
       "+test=resets +seed=3",
-      "+test=reset_tap",
-      "+test=tap_update"
+      "+test=reset_tap +then=tap_update"
     ]
   },
   "goal": {
