@@ -391,3 +391,56 @@ the recording sign-off and the release bars ran the bench, coverage, mutants and
 passed; both mutant draws left four of 30 and two of 20 control mutants alive (survivors 1, 5, 6, 18, 90 and 98),
 and the own checks passed on the release build. The failure tests of the own checks were
 not run again on the release build, whose databases equal the second pass's.
+
+Release 2.1
+-----------
+
+Release 2.1 updates the TAP's instruction register, BIST_CONTROL and TEST_MODE on the falling edge of ``tck`` in
+Update-IR and Update-DR, and clears them on the falling edge in Test-Logic-Reset. The bench patch adds the test
+``tap_update`` for this, which runs in the same simulation as ``reset_tap`` (``+test=reset_tap +then=tap_update``)
+because the sign-off command takes at most 12 runs. After ``reset_tap`` the bench asserts all three resets again
+and starts the second test from them. A bit of the bench, 0 in every other test, stops ``tck`` at 0.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - case
+     - what must hold
+   * - ``tck`` stopped in Update-DR
+     - BIST_CONTROL is loaded with the run bit set and ``tck`` is held at 0 after the falling edge in Update-DR.
+       ``vec_ready`` must fall within 5 rising edges of ``core_clk`` after that edge, and not before it. With
+       ``tck`` still stopped for a whole run, BIST_STATUS must then read done 1 and nothing else.
+   * - ``tck`` running
+     - The same bound, counted from the falling edge of ``tck`` in Update-DR.
+   * - ``trst_n`` after the update
+     - ``trst_n`` is asserted 9.5, 12.4, 15.3, 18.2, 21.1 and 24.0 ns after the falling edge in Update-DR. The run
+       must have started, ``vec_ready`` must stay low until the next core reset, and BIST_STATUS must read zero
+       after the time of a whole run.
+   * - Test-Logic-Reset with ``tck`` stopped
+     - A run is started, BIST_STATUS is shifted 300 core cycles later, and five ``tck`` cycles with ``tms`` high
+       reach Test-Logic-Reset. ``tck`` is held at 0 for 6,000 core cycles after the falling edge in that state and
+       then restarted with ``tms`` low. IDCODE must be selected and BIST_STATUS must read zero, so the run ended
+       without done.
+
+The bench was built with Verilator and run directly on the release's RTL and on a copy in which the TAP of commit
+1f82155 replaced it. On the release's RTL the combined run passes, with ``vec_ready`` falling 4 core cycles after
+the falling edge in every case. With the earlier TAP it fails with 11 errors: ``vec_ready`` stays high for 2,000
+core cycles with ``tck`` stopped and at each of the six ``trst_n`` offsets, falls 7 core cycles after the edge with
+``tck`` running, and BIST_STATUS reads done 1 after Test-Logic-Reset. ``reset_tap`` alone passes on both.
+
+Through ``make bench`` (``signoff run signoff/gme_compact.toml --only lock,design,bench,coverage,mutants``) all
+12 runs pass, with 99.59% of lines and 99.58% of branches covered, and the mutant draw leaves the same six
+survivors as before (1, 5, 6, 18, 90 and 98).
+
+These points are not covered:
+
+* The instruction register's update edge cannot be seen at the ports, since the instruction matters only at the
+  next capture or shift, which is the same for either edge, and the bench does not look inside the block.
+* The bound of 4 core cycles to the start of a run is seen only through the ``vec_ready`` bound of 5.
+* The clear in Test-Logic-Reset is judged by done 0, not by the time at which it happens.
+* The running-``tck`` case uses one phase of ``tck`` against ``core_clk``.
+* The bench's own TAP reset, used by ``reset_tap``, ``resets`` and ``registers``, releases ``trst_n`` at a falling
+  edge of ``tck``, outside the window that the integration notes give. Those runs pass, but the release and the
+  edge fall in the same time step, so the simulator's event order decides which a falling-edge register sees
+  first. The bench was left as it is.
