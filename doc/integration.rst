@@ -4,11 +4,17 @@ Integration notes
 Roanoke-GME (``gme``) is a hard block in IHP SG13G2 that estimates one global motion model per video field for the
 broadcast standards converter. You place it beside the local search, which drives its west edge, with the
 AHB-Lite fabric to the north and the tester channels to the south. What is seen at the ports and registers is
-specified in the Roanoke-GME interface, and the function in the Roanoke-GME specification. Figures are from the
-release run, the clean ``make signoff`` of commit 2450c2a (release 1.1), and from the project's own checks and
-hand-off scripts run on the build of that run.
+specified in the Roanoke-GME interface, and the function in the Roanoke-GME specification.
 
-The block is signed off. The release run ended ``SIGNOFF PASS`` and every own check of the project passed. Setup
+The release that you integrate is release 2.1, which has the die and floorplan of release 2.0 and one change in
+the TAP (see Release 2.1). The section "Compact derivative (release 2.0)" describes that die, and the sections
+Outline, Pins and Power describe the full-size die of releases 1.1 and 1.2.
+
+The figures in these notes were measured on releases 1.1, 1.2 and 2.0. Where a section does not name the release,
+they are from the release run of release 1.1, the clean ``make signoff`` of commit 2450c2a, and from the project's
+own checks and hand-off scripts run on the build of that run.
+
+Release 1.1 is signed off. Its release run ended ``SIGNOFF PASS`` and every own check of the project passed. Setup
 and hold are met in every mode at the slow and fast corners, with a worst setup slack of +0.046 ns at the slow
 corner and a worst hold slack of +0.036 ns at the fast corner. DRC and LVS are clean and no pin is over a slew,
 capacitance or fanout limit. The clock insertion delay of ``test_clk`` in ``shift``, which release 1.0 missed at
@@ -23,9 +29,9 @@ slower with 0.1.4 (-0.220 ns against +0.066 ns of slack). No release was timed o
 Release 1.2
 -----------
 
-Release 1.2 is a functional ECO on the routed database of release 1.1, and it is the release that you integrate.
-Its outline, pins, placement and clock tree are those of release 1.1, so every figure below that these fix holds
-for both. It differs from release 1.1 in these points:
+Release 1.2 is a functional ECO on the routed database of release 1.1. Its outline, pins, placement and clock
+tree are those of release 1.1, so every figure below that these fix holds for both. It differs from release 1.1 in
+these points:
 
 * The AHB slave answers a transfer to an unmapped word, and a write to a read-only register, with the two-cycle
   ERROR response of AHB-Lite (Roanoke-GME interface, section "AHB-Lite registers"). ``hreadyout`` and ``hresp``
@@ -33,9 +39,9 @@ for both. It differs from release 1.1 in these points:
   tied, and the fabric's ``hready`` never saw a wait state.
 * The ID register reads 0x474D4502 and IDCODE reads 0x20C4E001.
 * Chains 0 and 1 are one flip-flop longer (see Scan).
-* The hand-off views of release 1.2 are written by ``make eco-views`` into ``build/eco/views``. They add antenna
-  figures to the LEF, power and ground pins and a typical corner to the Liberty views, and a typical-corner SPEF,
-  and each Liberty arc is compared with flat timing (see Hand-off views).
+* The hand-off views of release 1.2 are written by ``make eco-views`` at commit 1f82155 into ``build/eco/views``.
+  They add antenna figures to the LEF, power and ground pins and a typical corner to the Liberty views, and a
+  typical-corner SPEF, and each Liberty arc is compared with flat timing (see Hand-off views).
 
 The ECO added 179 cells and removed 25, moved none, and rerouted 343 nets, of which 260 were changed by the ECO,
 23 were removed and 60 were unchanged neighbours that the router moved (runs/eco_release_1_2.rst). Timing, drop
@@ -186,9 +192,10 @@ clock        mode     mean arrival, slow      mean arrival, fast      insertion 
 ``test_clk`` shift    2.290 ns                0.993 ns                1.585 to 2.824 ns
 ============ ======== ======================= ======================= ==============================
 
-Every clock is within the specification's 3.0 ns target. The latest is ``test_clk`` in ``shift`` at 2.824 ns, which
-was 3.455 ns in release 1.0. Setup and hold in ``shift`` are met with this tree at both corners, so the scan timing
-given under Scan stands.
+In release 1.1 every clock is within the specification's 3.0 ns target. The latest is ``test_clk`` in ``shift`` at
+2.824 ns, which was 3.455 ns in release 1.0. Setup and hold in ``shift`` are met with this tree at both corners, so
+the scan timing given under Scan stands. Release 2.1 has its own clock tree. Its insertion delays are given in its
+run record, runs/compact_2_1.rst, and its Liberty views carry its clock arcs.
 
 The slow corner is 1.08 V and 125 C, the fast corner 1.32 V and -40 C.
 
@@ -339,11 +346,11 @@ All 5,490 flip-flops of the core and fabric domains are on 16 chains, from ``sca
 TAP controller, its instruction register and TEST_MODE are not on the chains, so they keep scan mode through
 shift. The ECO of release 1.2 put its two new fabric-clock flip-flops into chain 0's fabric segment and moved chain
 0's last core flip-flop to the head of chain 1, so chains 0 and 1 have 344 flip-flops and the others 343. In
-release 1.1 all 16 chains had 343. The chains of release 1.2 were traced by ``make eco-own-checks`` on the ECO's
-trial build, which also shifted every chain through its final netlist (runs/eco_release_1_2.rst). The figures of
-release 1.1 are from the build of its release run, the clean ``make signoff`` of commit 2450c2a, where
-``make scan-shift`` shifted 1,843 cycles through all chains and compared 1,484 bits of each chain with what went
-in.
+release 1.1 all 16 chains had 343. The chains of release 1.2 were traced by its own checks on the ECO's trial
+build (``make eco-own-checks``, which runs at commit 1f82155), and these also shifted every chain through its final
+netlist (runs/eco_release_1_2.rst). The figures of release 1.1 are from the build of its release run, the clean
+``make signoff`` of commit 2450c2a, where ``make scan-shift`` shifted 1,843 cycles through all chains and compared
+1,484 bits of each chain with what went in.
 
 =========== ======== ================================ ===================================================
 chains      length   clock trees                      lockup latches
@@ -404,11 +411,11 @@ Both ports of every macro are idle in scan mode, so the patterns must treat the 
 Scan chain definition
 ~~~~~~~~~~~~~~~~~~~~~
 
-``make chain-definition`` (run by ``make views``) traces the 16 chains in the final database and writes them,
-with the scan set-up, to ``build/views/gme_scan_chains.txt``. Each line of the file begins with a keyword and holds
-fields separated by spaces, and ``#`` starts a comment. Instance names are the netlist's flat names without
-Verilog escapes, so ``threshold_data[15]$_DFFE_PP_`` stands for ``\threshold_data[15]$_DFFE_PP_`` in the netlist.
-No file is written when a chain is broken.
+``make compact-chain-definition`` (run by ``make compact-views``) traces the 16 chains in release 2.1's final
+database and writes them, with the scan set-up, to ``build/compact/views/gme_scan_chains.txt``. Each line of the
+file begins with a keyword and holds fields separated by spaces, and ``#`` starts a comment. Instance names are the
+netlist's flat names without Verilog escapes, so ``threshold_data[15]$_DFFE_PP_`` stands for
+``\threshold_data[15]$_DFFE_PP_`` in the netlist. No file is written when a chain is broken.
 
 The set-up records come first. They are followed by one ``chain`` record for each chain, and then one line for
 each of its elements in shift order.
@@ -497,12 +504,17 @@ states each. ``make mbist-netlist``, among the own checks of that run, counted 5
 Hand-off views
 --------------
 
-The hand-off views belong to release 1.2. ``make eco-views`` writes them into ``build/eco/views`` from the ECO's
-final database and checks each one, and ``make views`` still writes release 1.1's views into ``build/views``. The
-figures in this section are from the ECO's trial on the build of release 1.1 (runs/eco_release_1_2.rst), where
-the steps took 26 minutes at three threads. The release runs, from clean checkouts of commits 8e17015 and
-521fc43 (the release commit), wrote the same views from the same database, and every check and comparison passed
-again.
+``make compact-views`` writes the hand-off views of release 2.1 into ``build/compact/views`` from the
+derivative's final database. It runs the steps and checks of release 1.2's views, which the table describes, and
+also compares the typical Liberty views with flat timing, as for release 2.0. For release 2.1 the GDS and the
+netlist are ``gme_final.gds`` and ``gme_final.v`` of ``build/compact``, which the sign-off of
+``signoff/gme_compact.toml`` reads, and ``make compact-own-checks`` replays the chain definition.
+
+At commit 1f82155, ``make eco-views`` writes release 1.2's views into ``build/eco/views`` from the ECO's final
+database, and ``make views`` writes release 1.1's views into ``build/views``. The figures in this section are
+release 1.2's, from the ECO's trial on the build of release 1.1 (runs/eco_release_1_2.rst), where the steps took
+26 minutes at three threads. The release runs, from clean checkouts of commits 8e17015 and 521fc43 (the release
+commit), wrote the same views from the same database, and every check and comparison passed again.
 
 .. list-table::
    :header-rows: 1
@@ -538,8 +550,8 @@ again.
      - ``gme_scan_chains.txt``
      - ``scripts/chain_definition.tcl`` (``make eco-chain-definition``).
      - The script traces the 16 chains in the database and fails on a broken chain.
-     - It was not replayed (``make chain-replay`` reads release 1.1's definition unless ``CHECK_DEFINITION``
-       names another).
+     - It was not replayed (at commit 1f82155 ``make chain-replay`` reads release 1.1's definition unless
+       ``CHECK_DEFINITION`` names another).
    * - SPEF
      - ``gme_slow.spef``, ``gme_typ.spef``, ``gme_fast.spef``
      - ``flow/eco/views_spef.tcl`` extracts once with the kit's rules and scales the capacitance to each corner
@@ -569,11 +581,11 @@ again.
 Views of release 1.1
 ~~~~~~~~~~~~~~~~~~~~
 
-``make views`` writes the views into ``build/views`` from the final database and checks them. The Liberty views
-are written without the block's own driving cell on its inputs, because ``write_timing_model`` counts that cell
-into every arc and your driver would then be counted twice. On the build of the clean ``make signoff`` of commit
-43675b9 the cell moved the clock-to-output arcs by 54 to 56 ps on ``core_clk`` and ``hclk`` and by 196 ps on
-``tck``.
+At commit 1f82155, ``make views`` writes release 1.1's views into ``build/views`` from its final database and
+checks them. The Liberty views are written without the block's own driving cell on its inputs, because
+``write_timing_model`` counts that cell into every arc and your driver would then be counted twice. On the build
+of the clean ``make signoff`` of commit 43675b9 the cell moved the clock-to-output arcs by 54 to 56 ps on
+``core_clk`` and ``hclk`` and by 196 ps on ``tck``.
 
 .. list-table::
    :header-rows: 1
@@ -642,9 +654,9 @@ Release 2.0 carries release 1.2's function on a smaller die for a chip that need
 release 1.2's RTL synthesized again, so every port, register, reset, mode and timing budget in these notes holds
 for it unchanged apart from the TAP's update edge (see Release 2.1), and it reads the same identifiers as release
 1.2 (ID register 0x474D4502, IDCODE 0x20C4E001). Only the outline, the pin positions and the grid taps differ.
-``make compact-views`` writes its views into ``build/compact/views`` with the same steps and checks as release
-1.2's. Release 2.0 is commit 4f3af19, signed off in its release run (runs/compact_release.rst), whose views these
-notes describe.
+At commit 1f82155, ``make compact-views`` writes its views into ``build/compact/views`` with the same steps and
+checks as release 1.2's. Release 2.0 is commit 4f3af19, signed off in its release run
+(runs/compact_release.rst), whose views these notes describe.
 
 The die is 1,842.24 x 1,319.22 um (2.430 mm\ :sup:`2`), with the core 1.92 um in from the east and west edges and
 3.78 um in from the north and south edges. The pins keep their sides, layers, shapes and minimum pitches:
@@ -670,7 +682,7 @@ rail      x of the taps (um), each on both edges
 ``VSS``   318.22 to 328.22, 923.02 to 933.02, 1,527.82 to 1,537.82
 ========= ==================================================================
 
-The tap currents and the drop of the derivative come from ``make power-modes``, among its own checks, on the final
+The tap currents and the drop of release 2.0 come from ``make power-modes``, among its own checks, on the final
 database of its second pass (runs/compact_first_pass.rst), with the same estimates as release 1.2's:
 
 ========= ============================ ====== ========== ========== ==========
@@ -701,17 +713,22 @@ limit at the heavier run's power                 1.6%                    1.6%
 
 Keep 1.6% of the supply per rail for the block when you divide the chip's budget, as for release 1.2.
 
-Every Liberty view of the derivative lies within 1.9 ps of flat timing, in every mode at the slow, typical and fast
+Every Liberty view of release 2.0 lies within 1.9 ps of flat timing, in every mode at the slow, typical and fast
 corners. Unlike release 1.2's, its typical views are compared with flat timing too (``make compact-views``).
 
 Release 2.1
 -----------
 
-Release 2.1 is release 2.0's compact layout built again from RTL with one change in the TAP. Its instruction
-register, BIST_CONTROL and TEST_MODE take their value on the falling edge of ``tck`` in Update-IR and Update-DR
-and clear on the falling edge of ``tck`` in Test-Logic-Reset, as IEEE 1149.1 places them and as these notes
-describe, and ``trst_n`` still clears them at once. Its ports, registers and budgets are otherwise those of
-release 2.0. The figures in these notes are those of the earlier releases.
+Release 2.1 is the compact derivative built again from RTL with release 2.0's flow, die and floorplan, and with
+one change in the TAP. Its instruction register, BIST_CONTROL and TEST_MODE take their value on the falling edge
+of ``tck`` in Update-IR and Update-DR and clear on the falling edge of ``tck`` in Test-Logic-Reset, as IEEE
+1149.1 places them and as these notes describe, and ``trst_n`` still clears them at once. Its ports, registers
+and budgets are otherwise those of release 2.0, and its LEF gives the position of every pin.
+
+``make compact-layout`` builds release 2.1 in ``build/compact``. ``make signoff`` rebuilds it from a clean build
+folder and then writes its hand-off views and runs its sign-off and the project's own checks. The measured figures
+of release 2.1 are in its run record, runs/compact_2_1.rst, which gives its setup and hold slack, power, static
+drop, clock insertion delays and view checks.
 
 Releases 1.1, 1.2 and 2.0 update these registers on the rising edge of ``tck`` that leaves Update-DR, Update-IR or
 Test-Logic-Reset, half a ``tck`` cycle late. In those releases a BIST run does not start while ``tck`` is stopped

@@ -507,23 +507,29 @@ three on the north edge and three on the south edge. TopMetal2 is left to the ch
 RTL freeze
 ----------
 
-The RTL is frozen at commit 00f7a25, the last commit that changed ``rtl/``, with ``HYPOTHESES_PER_PASS`` = 3, and
-the outline below was fixed from the placed cell area of that RTL. From here on an RTL change needs a reason from
-a report, a review or a failing test, and changes the figures of the runs that follow it.
+The RTL was frozen at commit 00f7a25 with ``HYPOTHESES_PER_PASS`` = 3, and the outline below was fixed from the
+placed cell area of that RTL. Since then an RTL change needs a reason from a report, a review or a failing test,
+and changes the figures of the runs that follow it. ``rtl/`` has changed after the freeze for three reasons.
 
-One change was made after the freeze, at commit e78de61: the ingest registers its confident flag beside the
+The first is a slack report. At commit e78de61 the ingest was changed to register its confident flag beside the
 vector, comparing the incoming confidence against the threshold that the field will hold, instead of comparing the
-registered vector afterwards. The reason is the sign-off slack report of the routed ECO database (runs/eco.rst),
-whose worst setup path, -1.019 ns at the slow corner, ran from ``u_ingest.vector_q`` through that comparison and a
-gate driving 373 fF across the die to the field banks' write registers. The flag's value in every cycle is
-unchanged; the bench runs, coverage and mutant figures are the same after it.
+registered vector afterwards. In the sign-off slack report of the routed ECO database (runs/eco.rst), the worst
+setup path, -1.019 ns at the slow corner, ran from ``u_ingest.vector_q`` through that comparison and a gate
+driving 373 fF across the die to the field banks' write registers. The flag's value in every cycle is unchanged;
+the bench runs, coverage and mutant figures are the same after it.
+
+The second is release 1.2's ERROR response of the AHB slave with its revision-2 identifiers (see Release 1.2).
+For release 2.1 it is folded into ``rtl/``, and at commit 1f82155 it is the patch ``eco/rtl.patch``. The third is
+release 2.1's TAP, which updates its instruction register, BIST_CONTROL and TEST_MODE on the falling edge of
+``tck`` (see TAP).
 
 Release 1.2
 -----------
 
-Release 1.2 is a functional ECO on the routed database of release 1.1, so the frozen RTL, bench, model and flow
-scripts stay as they are and ``make`` still rebuilds release 1.1. The changes are patches in ``eco/``, which
-``make eco-source`` applies to a copy under ``build/eco/src``:
+Release 1.2 is a functional ECO on the routed database of release 1.1. Its changes are patches in ``eco/``. At
+commit 1f82155, ``make eco-source`` applies them to a copy under ``build/eco/src``, and ``make`` still rebuilds
+release 1.1 from the frozen RTL, bench, model and flow scripts, which the ECO leaves as they are. The patches
+change two things:
 
 * The AHB slave answers a transfer to an unmapped word, and a write to a read-only register, with the two-cycle
   ERROR response (see "Roanoke-GME interface", section "AHB-Lite registers"). Release 1.1 tied ``hreadyout`` high and
@@ -544,11 +550,13 @@ Compact derivative (release 2.0)
 --------------------------------
 
 Release 2.0 carries release 1.2's function into a smaller outline for a chip that needs a lower die cost. Its RTL
-is release 1.2's patched copy (``make eco-source``), synthesized with the frozen synthesis script, and its bench,
-model and test cases are release 1.2's. Every target of this specification stands as for release 1.1 except the
-outline. The derivative has its own floorplan script (``flow/compact/floorplan.tcl``) and runs release 1.1's other
-stage scripts unchanged on its own build folder, ``build/compact``, so that ``make`` still rebuilds releases 1.1
-and 1.2 exactly. Its sign-off configuration is ``signoff/gme_compact.toml``.
+is release 1.2's patched copy, which ``make eco-source`` writes at commit 1f82155, synthesized with the frozen
+synthesis script, and its bench, model and test cases are release 1.2's. Release 2.1 is the same derivative built
+from ``rtl/`` and ``model/`` as they stand. ``make source`` copies them, the bench and the test cases into
+``build/source`` and applies ``eco/bench.patch`` to the bench there, and synthesis, the bench, the sign-off and the
+own checks read that copy. Every target of this specification stands as for release 1.1 except the outline. The
+derivative has its own floorplan script (``flow/compact/floorplan.tcl``) and runs release 1.1's other stage
+scripts on its own build folder, ``build/compact``. Its sign-off configuration is ``signoff/gme_compact.toml``.
 
 **Outline.** Release 1.1's stitched placement held 717,844 um\ :sup:`2` of cells and 971,617 um\ :sup:`2` of
 macros. At 70% the core needs 2,413,516 um\ :sup:`2`, which at 1.4:1 gives 347 rows of 3.78 um and 3,830 sites of

@@ -408,7 +408,7 @@ mbist-netlist-fails: $(CHECK_DIR)/mbist_netlist/fault.vvp $(CHECK_DIR)/mbist_net
 
 # Tables of the memory BIST record
 # They read the sign-off's gate simulation logs and the last mbist-netlist run, and fail where either is missing.
-SIGNOFF_OUT ?= build/signoff/gme
+SIGNOFF_OUT ?= build/signoff/gme_compact
 
 mbist-record:
 	python3 scripts/mbist_record.py $(SIGNOFF_OUT) --netlist-run $(CHECK_DIR)/mbist_netlist
