@@ -135,7 +135,7 @@ compact-early: compact-stitch
 	signoff run signoff/gme_compact.toml --early $(COMPACT)/gme_stitch.odb -j $(THREADS) --out build/signoff/compact_early
 
 # Route, repair and stream the derivative
-.PHONY: compact-route compact-eco compact-eco-fix compact-clock-select compact-final compact-final-picture compact-overview-picture \
+.PHONY: compact-route compact-eco compact-eco-fix compact-clock-select compact-long-nets compact-final compact-final-picture compact-overview-picture \
     compact-chain-definition compact-views compact-timing-route compact-timing-final
 
 compact-route: compact-global-route
@@ -157,8 +157,13 @@ compact-clock-select: compact-eco-fix
 	$(call compact_stage,clock-select,flow/compact/clock_select.tcl $(KIT) $(COMPACT_SDC) $(COMPACT)/gme_fix.odb,$(COMPACT)/gme_select.odb,$(COMPACT_ENV) openroad -exit flow/compact/clock_select.tcl)
 	@grep -E "^clock_select:|DRT-0199" $(COMPACT_LOGS)/clock-select.log | tail -n 4
 
-compact-final: compact-clock-select
-	$(call compact_stage,final,flow/compact/final.tcl flow/stream.py $(COMPACT)/gme_select.odb,$(COMPACT)/gme_final.gds,sh -c "$(COMPACT_ENV) openroad -exit flow/compact/final.tcl && klayout -zz -r flow/stream.py -rd def_path=$(COMPACT)/gme_final.def -rd gds_path=$(COMPACT)/gme_final.gds -rd lyt=$(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.lyt -rd layer_map=$(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.map -rd lefs=$(LEFS) -rd gds_files=$(GDS_FILES)")
+# Buffer the long nets of failing paths at their drivers
+compact-long-nets: compact-clock-select
+	$(call compact_stage,long-nets,flow/compact/long_nets.tcl $(KIT) $(COMPACT_SDC) $(COMPACT)/gme_select.odb $(COMPACT)/gme_fix_end_slow.spef $(COMPACT)/gme_fix_end_fast.spef,$(COMPACT)/gme_long_nets.odb,$(COMPACT_ENV) openroad -exit flow/compact/long_nets.tcl)
+	@grep -E "^long_nets:|^worst slack|DRT-0199" $(COMPACT_LOGS)/long-nets.log | tail -n 14
+
+compact-final: compact-long-nets
+	$(call compact_stage,final,flow/compact/final.tcl flow/stream.py $(COMPACT)/gme_long_nets.odb,$(COMPACT)/gme_final.gds,sh -c "$(COMPACT_ENV) openroad -exit flow/compact/final.tcl && klayout -zz -r flow/stream.py -rd def_path=$(COMPACT)/gme_final.def -rd gds_path=$(COMPACT)/gme_final.gds -rd lyt=$(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.lyt -rd layer_map=$(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.map -rd lefs=$(LEFS) -rd gds_files=$(GDS_FILES)")
 	@grep -E "^(final|stream):" $(COMPACT_LOGS)/final.log
 
 # Time a routed stage of the derivative in every mode: make compact-timing-route, compact-timing-final
