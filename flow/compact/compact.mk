@@ -135,7 +135,7 @@ compact-early: compact-stitch
 	signoff run signoff/gme_compact.toml --early $(COMPACT)/gme_stitch.odb -j $(THREADS) --out build/signoff/compact_early
 
 # Route, repair and stream the derivative
-.PHONY: compact-route compact-eco compact-eco-fix compact-clock-select compact-long-nets compact-final compact-final-picture compact-overview-picture \
+.PHONY: compact-route compact-eco compact-eco-fix compact-clock-select compact-long-nets compact-tap-falling compact-final compact-final-picture compact-overview-picture \
     compact-chain-definition compact-views compact-timing-route compact-timing-final
 
 compact-route: compact-global-route
@@ -162,8 +162,13 @@ compact-long-nets: compact-clock-select
 	$(call compact_stage,long-nets,flow/compact/long_nets.tcl $(KIT) $(COMPACT_SDC) $(COMPACT)/gme_select.odb $(COMPACT)/gme_fix_end_slow.spef $(COMPACT)/gme_fix_end_fast.spef,$(COMPACT)/gme_long_nets.odb,$(COMPACT_ENV) openroad -exit flow/compact/long_nets.tcl)
 	@grep -E "^long_nets:|^worst slack|DRT-0199" $(COMPACT_LOGS)/long-nets.log | tail -n 14
 
-compact-final: compact-long-nets
-	$(call compact_stage,final,flow/compact/final.tcl flow/stream.py $(COMPACT)/gme_long_nets.odb,$(COMPACT)/gme_final.gds,sh -c "$(COMPACT_ENV) openroad -exit flow/compact/final.tcl && klayout -zz -r flow/stream.py -rd def_path=$(COMPACT)/gme_final.def -rd gds_path=$(COMPACT)/gme_final.gds -rd lyt=$(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.lyt -rd layer_map=$(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.map -rd lefs=$(LEFS) -rd gds_files=$(GDS_FILES)")
+# Clock and reset the falling-edge TAP registers away from the pin from their own drivers
+compact-tap-falling: compact-long-nets
+	$(call compact_stage,tap-falling,flow/compact/tap_falling.tcl $(KIT) $(COMPACT_SDC) $(COMPACT)/gme_long_nets.odb,$(COMPACT)/gme_tap_falling.odb,$(COMPACT_ENV) openroad -exit flow/compact/tap_falling.tcl)
+	@grep -E "^tap_falling: [^ ]+ drives|^tap_falling: wrote|^worst slack|DRT-0199" $(COMPACT_LOGS)/tap-falling.log | tail -n 6
+
+compact-final: compact-tap-falling
+	$(call compact_stage,final,flow/compact/final.tcl flow/stream.py $(COMPACT)/gme_tap_falling.odb,$(COMPACT)/gme_final.gds,sh -c "$(COMPACT_ENV) openroad -exit flow/compact/final.tcl && klayout -zz -r flow/stream.py -rd def_path=$(COMPACT)/gme_final.def -rd gds_path=$(COMPACT)/gme_final.gds -rd lyt=$(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.lyt -rd layer_map=$(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.map -rd lefs=$(LEFS) -rd gds_files=$(GDS_FILES)")
 	@grep -E "^(final|stream):" $(COMPACT_LOGS)/final.log
 
 # Time a routed stage of the derivative in every mode: make compact-timing-route, compact-timing-final

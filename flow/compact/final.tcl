@@ -1,7 +1,7 @@
 # Final database of the compact derivative
 
 source flow/kit.tcl
-read_db $build/gme_long_nets.odb
+read_db $build/gme_tap_falling.odb
 set block [ord::get_db_block]
 
 # Check the routed layout once more
