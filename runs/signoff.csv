@@ -43,17 +43,17 @@ gme_compact,bench_mbist_start_ns,9053.1
 gme_compact,bench_model_latency_cycles,29204
 gme_compact,bench_workload_end_ns,972966
 gme_compact,bench_workload_start_ns,3261
-gme_compact,cell_area_um2,768578
+gme_compact,cell_area_um2,769654
 gme_compact,core_area_um2,2.41136e+06
 gme_compact,die_area_um2,2.43032e+06
 gme_compact,die_aspect,1.39646
 gme_compact,excepted_endpoints,1380
 gme_compact,exceptions,15
-gme_compact,hold_slack_ns,0.020978
+gme_compact,hold_slack_ns,0.051777
 gme_compact,max_delays_ns,48.47
 gme_compact,period_ns,8.47
-gme_compact,power_mw,93.9136
-gme_compact,setup_slack_ns,0.014588
-gme_compact,synth_cells,46107
+gme_compact,power_mw,93.9802
+gme_compact,setup_slack_ns,0.052244
+gme_compact,synth_cells,46065
 gme_compact,timed_endpoints,51010
-gme_compact,wire_length_um,2.95728e+06
+gme_compact,wire_length_um,2.94655e+06
