@@ -725,10 +725,17 @@ of ``tck`` in Update-IR and Update-DR and clear on the falling edge of ``tck`` i
 1149.1 places them and as these notes describe, and ``trst_n`` still clears them at once. Its ports, registers
 and budgets are otherwise those of release 2.0, and its LEF gives the position of every pin.
 
+Release 2.1 is signed off. Its sign-off ended ``SIGNOFF PASS``, with setup met by 0.052 ns at the slow corner and
+hold by 0.052 ns at the fast corner, DRC and LVS clean, and every view and own check passed. Its clock insertion
+delays are 2.233 ns for ``core_clk``, 1.190 ns for ``hclk``, 0.570 ns for ``tck`` and 2.765 ns for ``test_clk`` in
+``shift``. The parallel BIST run draws 93.98 mW, with a static drop of 0.375% on ``VDD`` and 0.365% on ``VSS``, and
+every Liberty arc of its views lies within 1.5 ps of flat timing. The seven falling-edge registers away from the
+pin are clocked by their own strength-4 inverter on ``tck`` and reset by their own buffer from ``trst_n``, and the
+recovery of ``trst_n`` at the falling edge is met by 0.218 ns at the slow corner. runs/compact_2_1.rst gives the
+run and every figure.
+
 ``make compact-layout`` builds release 2.1 in ``build/compact``. ``make signoff`` rebuilds it from a clean build
-folder and then writes its hand-off views and runs its sign-off and the project's own checks. The measured figures
-of release 2.1 are in its run record, runs/compact_2_1.rst, which gives its setup and hold slack, power, static
-drop, clock insertion delays and view checks.
+folder and then writes its hand-off views and runs its sign-off and the project's own checks.
 
 Releases 1.1, 1.2 and 2.0 update these registers on the rising edge of ``tck`` that leaves Update-DR, Update-IR or
 Test-Logic-Reset, half a ``tck`` cycle late. In those releases a BIST run does not start while ``tck`` is stopped

@@ -307,3 +307,30 @@ extracted ones after routing. DRC counts are the router's own markers; sign-off'
      - 0 router; 0 at sign-off
      - 768,578
      - compact_release.rst
+   * - release 2.1, the repaired TAP, first attempt from commit 47f5127
+     - placement
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - compact_2_1.rst
+   * - release 2.1 from a clean checkout of commit da378fb, trst_n held untouched in global placement
+     - final database
+     - -0.250 (last pass); -2.18 (global route)
+     - n/a
+     - +0.050
+     - 0
+     - 0 router
+     - n/a
+     - compact_2_1.rst
+   * - release 2.1 with the long-net and falling-edge TAP stages, commit cd5b865, on the same build
+     - sign-off
+     - +0.052 (sign-off)
+     - 0
+     - +0.052 (sign-off, fast); +0.053 shift
+     - 0
+     - 0 router; 0 at sign-off
+     - 769,654
+     - compact_2_1.rst

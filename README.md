@@ -7,174 +7,123 @@ one seed vector per block back to the local search. It is a hard block in IHP SG
 clock, with 13 single-port SRAM macros, an AHB-Lite slave for thresholds and model readback, full scan in 16
 chains, memory BIST on every macro and a TAP with the IEEE 1149.1 state machine.
 
-![Floorplan of the release run](runs/overview.png)
+![Floorplan of release 2.1](runs/compact_2_1_overview.png)
 
-![Floorplan of the compact derivative](runs/compact_overview.png)
-
-The first picture shows the final layout of release 1.1 (commit 2450c2a) without its wiring: the field 0 banks
-along the north edge, the field 1 banks along the south edge, the histogram and candidate stack on the west side,
-the hypothesis memory under the field 0 banks, the placed cells in blue, and the pin groups and TopMetal1 supply
-taps on the edges. `make overview-picture` draws it from the final DEF. The second picture shows the compact
-derivative of release 2.0 (commit 4f3af19) on its die of 1,842.24 x 1,319.22 um, drawn the same way from the
-final DEF of its release run (runs/compact_release.rst), with the rows behind the hypothesis memory left empty.
+The picture shows the final layout of release 2.1 without its wiring, drawn from the final DEF of its run
+(runs/compact_2_1.rst): the field 0 banks along the north edge, the field 1 banks along the south edge, the
+histogram and candidate stack on the west side, the hypothesis memory under the field 0 banks with the rows behind
+it left empty, the placed cells in blue, and the pin groups and TopMetal1 supply taps on the edges. The die is
+1,842.24 x 1,319.22 um. The layouts of releases 1.1 and 2.0 are in runs/overview.png and runs/compact_overview.png.
 
 ## Status
 
-**Release 2.0, the compact derivative, is commit 4f3af19, and it is signed off.** It is release 1.2's RTL,
-synthesized with the frozen synthesis script, on a die of 1,842.24 x 1,319.22 um (2.430 mm2, 70% utilization at
-placement) instead of 3.038 mm2, with its own floorplan script and settings in `flow/compact/`, its own build folder
-(`build/compact`) and its own sign-off configuration, `signoff/gme_compact.toml`. Its floorplan passed the trial's
-criterion at global route: no overflow, setup -1.31 ns on the global routes and -0.05 ns after the clock tree's
-repair, 54.9% cell density in the verify corridor (runs/compact_trial.rst). The first two trials failed, on overflow
-across the hypothesis memory and on a diverging placement, and the record gives their causes and fixes. The scripts
-of releases 1.1 and 1.2 are unchanged: every stage of both stays up to date under the new make files on a build
-whose final DEF and netlist carry the release run's hashes.
+**Release 2.1 is commit d022858, and it is signed off.** Its layout is that of commit cd5b865, and the later
+commits add records only. `signoff run signoff/gme_compact.toml --record` on that layout gave `SIGNOFF PASS
+gme_compact: 28 passed; not applicable: lock, frozen, rebuilt, levels, faults, record`, with setup met by
+0.052 ns and hold by 0.052 ns at the sign-off corners, and the views and every own check passed
+(runs/compact_2_1.rst). On the same build, `signoff run signoff/gme_compact.toml --release` from a clean
+checkout of commit d022858 gave `SIGNOFF PASS gme_compact: 29 passed; not applicable: lock, frozen, rebuilt,
+levels, faults`, with `record` passing 22 of 22 figures against runs/signoff.csv, and `lock`, run on a checkout
+beside its source, passed 3 of 3.
 
-The first full pass of the derivative ran through routing, the ECO stages and GDS on the trial's build and gave
-`SIGNOFF PASS gme_compact: 29 passed`, but its hand-off views missed one bound: at the slow corner 94 earliest
-clock-to-output arcs per mode were 5.1 to 6.2 ps from flat timing against 5 ps, because the static select net of the
-core clock mux was driven by a strength-1 buffer over 880 um. A stage of the derivative's flow now buffers both
-clock muxes' select pins (`make compact-clock-select`). On the second pass, the first pass's database with that
-stage, `signoff run signoff/gme_compact.toml --record` gave `SIGNOFF PASS gme_compact: 29 passed; not applicable:
-frozen, rebuilt, levels, faults, record`, with setup met by 0.015 ns and hold by 0.021 ns, every view lies within
-1.9 ps of flat timing, and every own check passed (runs/compact_first_pass.rst).
+Release 2.1 is the compact derivative of release 2.0 built again from RTL with one repair in the TAP. The
+instruction register, BIST_CONTROL and TEST_MODE now take their value on the falling edge of `tck` in Update-IR
+and Update-DR, and clear on the falling edge in Test-Logic-Reset, as IEEE 1149.1 places them, and `trst_n` still
+clears them at once. Releases 1.1, 1.2 and 2.0 keep the fault: they update these registers on the rising edge that
+leaves the state, half a `tck` cycle late. In them a BIST run does not start while `tck` is stopped after
+Update-DR, `vec_ready` falls 7 core cycles after the falling edge instead of within 5, and Test-Logic-Reset
+reached through `tms` with `tck` then stopped does not end a run. The bench test `tap_update` fails on the
+earlier TAP with 11 errors and passes on the repaired one (doc/verification.rst, section "Release 2.1").
 
-From a clean checkout of commit 4f3af19 into an empty build folder at 8 threads, one `make signoff-compact` ran to
-its end in 4 hours 5 minutes: it rebuilt the derivative to GDS, and its views (now compared with flat timing at the
-typical corner too), `signoff run signoff/gme_compact.toml --record` and the own checks all passed, with `SIGNOFF
-PASS gme_compact: 28 passed; not applicable: lock, frozen, rebuilt, levels, faults, record` (`lock` has no source
-beside a clean checkout), and the figures it wrote left runs/signoff.csv unchanged. On the same build, `signoff run
-signoff/gme_compact.toml --release` gave `SIGNOFF PASS gme_compact: 29 passed; not applicable: lock, frozen,
-rebuilt, levels, faults`, with `record` passing 22 of 22 figures against runs/signoff.csv. The run reproduced the
-second pass exactly: every database, the final DEF and netlist and every Liberty view have the second pass's sha256
-(runs/compact_release.rst).
+`rtl/` and `model/` hold release 2.1's sources, with release 1.2's RTL and model patches folded in. The bench is
+the locked `tb/gme_tb.sv` with `eco/bench.patch` applied to a copy (`make source`, in `build/source`). The die,
+floorplan and flow are release 2.0's, with three changes to the flow:
 
-Release 1.2 is release 1.1 with a functional ECO on its routed database. The AHB slave answers a transfer to an
-unmapped word, and a write to a read-only register, with the two-cycle ERROR response, and the ID register and
-IDCODE carry revision 2 (0x474D4502 and 0x20C4E001). The RTL, bench and model changes are patches in `eco/`, and
-the ECO is a set of scripted stages (`flow/eco/`) on release 1.1's final database, with its own sign-off
-configuration, `signoff/gme_eco.toml`. The hand-off views belong to release 1.2 (`make eco-views`, in
-`build/eco/views`). runs/eco_release_1_2.rst records the ECO.
+* Global placement leaves `trst_n` untouched, because the resizer inside timing-driven placement stopped with
+  RSZ-2008 on a fanout buffer that it gave the net. repair_design buffers the net after placement.
+* A stage after the clock select buffers (`flow/compact/long_nets.tcl`) buffers, at its driver, each net on a
+  failing setup path that runs much longer than its pins' span. In this run three read-data nets of field 0
+  bank 3 ran round the hypothesis memory and left setup at -0.250 ns after the last incremental pass. Buffered, the
+  stage ends at +0.065 ns.
+* A stage before the final one (`flow/compact/tap_falling.tcl`) gives the seven falling-edge TAP registers away
+  from the pin a strength-4 inverter of their own on `tck` and a reset buffer of their own from `trst_n`.
 
-**Release 1.2 is commit 521fc43, and it is signed off.** From a clean checkout of that commit into an empty
-build folder at 8 threads, one `make signoff` ran to its end in 5 hours 9 minutes: it rebuilt release 1.1 and
-its views and then the ECO and its views, and gave `SIGNOFF PASS gme: 28 passed` for release 1.1 and
-`SIGNOFF PASS gme-eco: 29 passed` for release 1.2 (`record` not applicable in a recording run), with every own
-check passing on both databases. On the same build, `signoff run signoff/gme_eco.toml --release` gave
-`SIGNOFF PASS gme-eco: 30 passed; not applicable: lock, rebuilt, levels, faults`. Setup and hold are those of
-release 1.1 in every mode (+0.046 ns and +0.036 ns), and `hreadyout` and `hresp` meet the north budget with more
-than 3.3 ns to spare (runs/eco_release_1_2.rst). Later commits change no RTL, constraint, flow script or sign-off
-configuration: they add two tests to the bench of release 1.2, fix a fault script of the own checks' failure
-tests, and add records and documents.
+The layout ran once from a clean checkout (commit da378fb, after a first attempt stopped in placement) into an
+empty build folder at the pinned 8 threads, through the final database in 7,556 s, and left setup at -0.250 ns.
+The long-net stage, and then a stage for the falling-edge TAP registers' clock and reset, were added and run on
+that build from clean checkouts of the later commits, where every earlier stage was up to date (synthesis ran
+again on a changed bench list and wrote the same netlist). The second stage answers the first sign-off's two
+failures: the one inverter that clocks the falling-edge registers drove 9 clock pins, over the fanout limit of 8,
+at 229 ps of slew against 150 ps. A `make signoff` from a clean checkout of commit cd5b865 into an empty build
+folder was not run, since it takes about 3 hours.
 
-**Release 1.1 is commit 2450c2a, and it is signed off.** Its `make signoff`, from a clean checkout into an empty
-build folder at the pinned 8 threads (runs/closure.rst), ended `SIGNOFF PASS` for `gme` in `func`, `shift` and
-`mbist`, and every own check of the project passed. Setup is met by 0.046 ns at the slow corner and hold by
-0.036 ns at the fast corner, DRC and LVS are clean, and no pin is over a slew, capacitance or fanout limit. The
-scan clock reaches its latest register 2.824 ns after the `test_clk` pin, inside the 3.0 ns target. The release
-bars of `signoff run --release` on the same build passed as well:
-`SIGNOFF PASS gme: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults`. `make` still rebuilds
-release 1.1 exactly, because the ECO changes none of its RTL, bench, model, cases or flow scripts.
+The scripts and patches that release 2.1 no longer needs stay in the tree outside the build and CI, and run at
+commit 1f82155: release 1.2's ECO (`eco/rtl.patch`, `eco/model.patch`, `flow/eco/eco.mk` and the stage scripts in
+`flow/eco/`) and the sign-off configurations `signoff/gme.toml` and `signoff/gme_eco.toml`. The Makefile of that
+commit also holds release 1.1's full-size rules, its `make signoff` of releases 1.1 and 1.2, and release 2.0's
+`make signoff-compact` on release 1.2's patched copy.
 
-Release 1.0 (commit 1c87843) missed the insertion target in `shift` (3.455 ns). Three changes to the flow closed it
-and gave setup more margin:
+Earlier releases, each signed off in its release run:
 
-* The tree stage hangs each leaf clock buffer on a cluster buffer on its own side of the macros (commit b6e0102).
-* `add_repeaters` places every repeater that it plans. It used to lose all but the last of each string, so a
-  strength-4 port buffer drove the scan clock's 324 fF to the core mux (commit f563cae).
-* The last incremental ECO pass leaves out repair_design (commit 5577dc1), and runs again, up to three rounds,
-  while its own reroute leaves a pin over a limit or setup or hold missed (commit 2450c2a).
+| release | commit | what it is | record |
+|---|---|---|---|
+| 2.0 | 4f3af19 | release 1.2's RTL on the compact die of 2.430 mm2; setup +0.015 ns, hold +0.021 ns | runs/compact_release.rst |
+| 1.2 | 521fc43 | release 1.1 with a functional ECO on its routed database: the AHB ERROR response and revision-2 identifiers | runs/eco_release_1_2.rst |
+| 1.1 | 2450c2a | the full-size die of 3.038 mm2; setup +0.046 ns, hold +0.036 ns | runs/closure.rst |
 
-The clean run of commit 7287ca8, with the first change and the first half of the third, also passed sign-off and
-every own check, with `test_clk` at 2.984 ns and setup at +0.021 ns (runs/closure.rst).
-
-The RTL was frozen at commit 00f7a25 and changed once after it, at commit e78de61, for a slack report (see the
-specification's "RTL freeze"). The outline is the frozen die of 2,060.64 x 1,474.20 um (3.038 mm2).
+Release 2.1 reads the same identifiers as releases 1.2 and 2.0 (ID register 0x474D4502, IDCODE 0x20C4E001).
 
 ## Targets
 
-### Release 2.0
-
-Measured in the release run of commit 4f3af19 (runs/compact_release.rst), whose databases equal those of the
-second pass (runs/compact_first_pass.rst), unless a row says otherwise. Every row not named here stands as for
-release 1.2.
+Measured in the run of release 2.1 (runs/compact_2_1.rst) unless a row says otherwise.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| outline | 70% utilization at placement on a 1.4:1 rectangle, die at most 2,440,000 um2, aspect 1.38 to 1.42 | 70.0% placed; die 1,842.24 x 1,319.22 um, 2,430,320 um2, aspect 1.3965; core 1,838.40 x 1,311.66 um | compact floorplan check in `make compact-own-checks`, sign-off `goals` |
-| floorplan trial | no overflow, setup at global route at least -2.38 ns, at most 60% density in the verify corridor and under the hypothesis memory | no overflow, -1.31 ns, 54.9% and 52.3% (trial 3; trials 1 and 2 failed) | `make compact-trial` in the trial, runs/compact_trial.rst |
-| core clock | 118 MHz, setup and hold met in every mode at slow and fast corners | met: setup +0.015 ns (slow, `func` and `mbist`), +0.283 ns (`shift`); hold +0.021 ns (`shift`, fast), +0.041 ns (`func` and `mbist`, fast) | sign-off `slack`, `make compact-timing-final` |
-| clock insertion delay | at most 3.0 ns | `core_clk` 2.155 ns, `hclk` 1.175 ns, `tck` 0.523 ns, `test_clk` 2.674 ns (`shift`) | `make compact-own-checks` |
-| hold buffers | at most 10% of cell area | 1.70% | `make compact-own-checks` |
-| static IR drop | at most 2% per rail at 1.25 times the heavier run's power | 0.380% on VDD and 0.377% on VSS at the parallel BIST run (93.91 mW), 0.475% and 0.471% at 1.25 times that power | sign-off `ir` |
+| TAP update edge | IEEE 1149.1: update registers act on the falling edge of `tck` in Update-DR and Update-IR and reset in Test-Logic-Reset; run start within 4 and `vec_ready` low within 5 core cycles of that edge | `vec_ready` falls 4 core cycles after the falling edge, with `tck` running or stopped; Test-Logic-Reset with `tck` stopped ends a run | bench `reset_tap` run with `tap_update` |
+| core clock | 118 MHz, setup and hold met in every mode at slow and fast corners | met: setup +0.052 ns (slow, `func` and `mbist`), hold +0.052 ns (fast, `func` and `mbist`), +0.053 ns (fast, `shift`); recovery of `trst_n` at the falling edge +0.218 ns (slow) | sign-off `slack` |
+| timing basis | the sign-off command's cell Liberty | revision 0.1.3 (13 June 2025) at every corner; not timed with the kit's 0.1.4 | see open points |
+| outline | 70% utilization at placement on a 1.4:1 rectangle, die at most 2,440,000 um2, aspect 1.38 to 1.42 | 70.1% placed; die 1,842.24 x 1,319.22 um, 2,430,320 um2, aspect 1.3965 | compact floorplan check, sign-off `goals` |
+| clock insertion delay | at most 3.0 ns | `core_clk` 2.233 ns, `hclk` 1.190 ns, `tck` 0.570 ns, `test_clk` 2.765 ns (`shift`) | `make compact-own-checks` |
+| clock slew | at most 150 ps at the typical corner | 73 ps worst (`u_tap.instruction_q[3]`) | sign-off `clocks` |
+| hold buffers | at most 10% of cell area | 1.86% | `make compact-own-checks` |
+| static IR drop | at most 2% per rail at 1.25 times the heavier run's power | 0.375% on VDD and 0.365% on VSS at the parallel BIST run (93.98 mW); 0.469% and 0.456% at 1.25 times that power | sign-off `ir`, `make compact-own-checks` |
 | scan | 16 chains within one flop, lockup latch at each clock change | 2 x 344 and 14 x 343, one lockup latch; shift, four-state and chain replay simulations pass | `make compact-own-checks` |
 | MBIST | passes on the final netlist | all 13 macros pass on both ports in 5,127 core cycles, and the planted fault is found at its address | `make compact-own-checks`, sign-off `gatesim` |
-| hand-off views | checked as release 1.2's | LEF with antenna figures, SPEF and Liberty at three corners written and checked; every Liberty arc within 1.9 ps of flat timing in every mode at the slow, typical and fast corners | `make compact-views` |
-| sign-off | SIGNOFF PASS | `SIGNOFF PASS gme_compact: 28 passed` (`record` not applicable in a recording run, `lock` without a source beside the checkout; 29 with `lock` on the second pass); DRC and LVS clean; release bars `SIGNOFF PASS gme_compact: 29 passed`, `record` 22 of 22 | `signoff run signoff/gme_compact.toml --record`, `--release` |
-
-### Release 1.2
-
-Measured in the ECO's trial on the rebuilt database of release 1.1, whose databases the release run reproduced
-exactly (runs/eco_release_1_2.rst). Every target that the ECO does not touch stands as release 1.1 measured it
-below.
-
-| target | specification | measured | run |
-|---|---|---|---|
-| core clock | 118 MHz, setup and hold met in every mode at slow and fast corners | met: setup +0.046 ns (slow, `func` and `mbist`), +0.246 ns (`shift`); hold +0.036 ns (fast) | `signoff/gme_eco.toml` `slack`, runs/eco_release_1_2.rst |
-| north budget of `hreadyout`, `hresp` | 5.5 ns in `func` and `mbist` | met: setup +3.336 and +3.372 ns (slow), hold +0.211 ns or more (fast) | `make eco-ports` |
-| ECO size | cells moved 0; cells added and nets rerouted at most the goals set from the trial | 179 cells added (goal 189), 25 removed, 0 moved, 343 nets rerouted (goal 370), no unchanged net detoured | sign-off `frozen` and `goals`, `make eco-rerouted` |
-| scan | 16 chains within one flop, lockup latch at each clock change | 2 x 344 and 14 x 343, one lockup latch; shift and four-state simulations pass | `make eco-own-checks` |
-| bench | self-checking, mutants and coverage | 12 runs pass; 26 of 30 and 18 of 20 mutants, the same survivors as release 1.1 | `make eco-bench` |
-| hand-off views | checked as for release 1.1, with antenna figures, power pins, a typical corner and arcs within 5 ps of flat timing | all pass; worst arc 1.6 ps from flat timing | `make eco-views` |
-
-### Release 1.1
-
-Measured in the release run of commit 2450c2a unless a row says otherwise.
-
-| target | specification | measured | run |
-|---|---|---|---|
-| core clock | 118 MHz (8.47 ns), setup and hold met in every mode at slow and fast corners | met: setup +0.046 ns (slow, `func` and `mbist`), +0.247 ns (`shift`); hold +0.036 ns (`func` and `shift`, fast); the flow's own last extraction reads +0.046 ns | runs/closure.rst, runs/handoff_timing.rst |
-| cells | about 31,000 planned, at most 62,000 | 45,905 after synthesis, 13 macros included | `make synth`, runs/closure.rst |
-| model latency | at most 32,000 core cycles after a field's last vector | 29,204 | bench `workload` |
-| utilization | 56% at RTL freeze | 56% placed and 58.0% routed | runs/closure.rst |
-| outline | 1.4:1, at most 3,037,800 um2 of die | die 2,060.64 x 1,474.20 um, 3,037,795 um2, core 2,056.80 x 1,466.64 um (1.402) | sign-off `goals` |
-| port budgets | west 3.4 ns, north 5.5 ns, south 45% | held by the SDC of every mode; sign-off `sdc` and `constrained` pass | runs/handoff_timing.rst |
-| layers | signals on Metal1 to Metal5, grid on Metal5 and TopMetal1, TopMetal2 free | signals on Metal2 to Metal5, no shape on TopMetal2; sign-off `routing` and `scripts/check_lef.py` pass | runs/closure.rst |
-| clock insertion delay | at most 3.0 ns | met: `test_clk` 2.824 ns (`shift`), `core_clk` 2.542 ns, `hclk` 1.017 ns, `tck` 0.529 ns | `make insertion-delay`, runs/closure.rst |
-| hold buffers | at most 10% of cell area | 1.53% (1.39% on macro inputs, 0.05% shift, 0.08% capture) | `make hold-buffers` |
-| static IR drop | at most 2% per rail at 1.25 times the heavier run's power | 0.49% on VDD and 0.52% on VSS at 1.25 times the parallel BIST run (93.8 mW), the heaviest mode | runs/power_ir_modes.rst, sign-off `ir` |
-| scan | 16 chains within one flop, lockup latch at each clock change | 16 x 343, one lockup latch; shift and four-state simulations pass, and the hand-off chain definition replays without a mismatch | `make scan-chains scan-shift reset-x chain-replay`, `make chain-definition` |
-| MBIST | passes on the final netlist | all 13 macros pass on both ports in 5,127 core cycles, and the planted fault is found at its address | runs/mbist_netlist.rst, sign-off `gatesim` |
-| bench | self-checking, mutants and coverage | 12 runs pass; 26 of 30 and 18 of 20 mutants; 99.4% lines, 99.4% branches | `make bench`, sign-off |
+| bench | self-checking, mutants and coverage | 12 runs pass; 99.59% of lines and 99.58% of branches; 26 of 30 and 18 of 20 mutants (survivors 1, 5, 6, 18, 90, 98) | `make bench`, sign-off |
+| hand-off views | LEF with antenna figures, SPEF and Liberty at three corners, each checked | all pass; every Liberty arc within 1.5 ps of flat timing in every mode at the slow, typical and fast corners | `make compact-views` |
+| sign-off | SIGNOFF PASS | `SIGNOFF PASS gme_compact: 28 passed`; DRC and LVS clean | `signoff run signoff/gme_compact.toml --record` |
 
 ## Open points
 
-Release 2.0:
+Release 2.1:
 
-* Hold in `shift` at the fast corner is met by 0.021 ns and setup in `func` by 0.015 ns, the thinnest margins of
-  any release.
-* The failure tests of the own checks (`make compact-own-checks-fails`) ran on the second pass's database, not on
-  the release build, whose databases equal it.
-* The views' Liberty arcs carry no OCV derate, as release 1.2's.
+* The layout was built once, but not in one run: the two stages added after the last incremental pass ran on the
+  build of the first run from clean checkouts of later commits. `make signoff` from a clean checkout of commit
+  cd5b865 into an empty build folder was not run.
+* The setup and hold figures of every release rest on revision 0.1.3 of the standard-cell Liberty (13 June 2025),
+  which the sign-off command reads and to which the flow was aligned. The kit ships revision 0.1.4 (4 November
+  2025) at every corner. On the final database of the clean run of commit 43675b9, release 1.1's design with the
+  incremental ECO, the worst setup path read -0.220 ns with 0.1.4 against +0.066 ns with 0.1.3, 0.29 ns slower
+  (runs/timing_correlation.rst). No release was timed or signed off with 0.1.4, and release 2.1's setup margin of
+  0.052 ns is smaller than that difference.
+* Setup and hold are met by 0.052 ns. The recovery of `trst_n` at the falling edge of `tck` is met by 0.218 ns
+  at the slow corner, within the 2.5 ns that the 22.5 ns input budget leaves before the falling edge.
+* The three read-data nets of field 0 bank 3 are buffered but still run round the hypothesis memory, 955 to
+  1,093 um for pins about 180 um apart.
+* Release 2.1 reads the same identifiers as releases 1.2 and 2.0, so software cannot tell the repaired TAP from
+  the earlier one by the ID register or IDCODE.
+* The bench's own TAP reset, which `reset_tap`, `resets` and `registers` use, releases `trst_n` at a falling edge
+  of `tck`, outside the window that the integration notes give. The test `tap_update` does not see the
+  instruction register's edge, checks the 4-cycle run start only through the 5-cycle `vec_ready` bound, and runs
+  one phase of `tck` against `core_clk` (doc/verification.rst).
+* The seeded mutant draws were not run on release 2.1. `make compact-own-checks-fails` ran on its build, and
+  every own check, the floorplan check and the chain replay failed their bad inputs (runs/compact_2_1.rst).
+* The views' Liberty arcs carry no OCV derate.
 
-Releases 1.1 and 1.2. These were not done or stay weak. None of them fails a check of the release runs:
-
-* Release 1.1's incremental ECO plans new guides for the dropped nets with a full global route. In the run of
-  commit f563cae it detoured three nets at histogram 0's pins, and the release run needed all three rounds of the
-  last pass. Release 1.1's passes stay as they are, so that `make` rebuilds it exactly; the ECO of release 1.2
-  keeps every unchanged net's wires.
-* Setup is met by 46 ps at the slow corner. The repair stops at a 20 ps margin, so the worst paths end close to
-  zero by design.
-* The views of release 1.1 carry no antenna figures and no typical corner, and their clock-to-output arcs are
-  22 to 34 ps late, because the SDC's port load is counted into them. Release 1.2's views fix all three.
-* The Liberty arcs carry no OCV derate, and the typical-corner views are not compared with flat timing.
-* The chain replay checks shifting only, not capture, and runs without cell delays. On release 1.2's
-  definition it passed on the trial's database, not in the release run.
-* Mutant draws with other seeds (`signoff run signoff/gme_eco.toml --only design,mutants --seed 2` to 6) catch
-  24, 23, 25, 26 and 25 of their 30 mutants over all modules, so with four of the five seeds the `mutants` check
-  fails (bar 26; sign-off's default draw passes with 26). Every
-  mutant in the AHB slave's source is caught, after two bench tests added since the release commit; the
-  survivors lie in logic that release 1.2 does not change and have no better test yet (doc/verification.rst).
+Earlier releases, as their records give them: the views of release 1.1 carry no antenna figures and no typical
+corner; the chain replay checks shifting only, without cell delays; and mutant draws with seeds 2 to 6 on release
+1.2 catch 24, 23, 25, 26 and 25 of 30 mutants, under the bar of 26 with four of the five seeds
+(doc/verification.rst).
 
 ## Using the repository
 
@@ -188,26 +137,14 @@ included, because the placer, resizer and router repeat their results exactly on
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: both releases' model self-tests, both benches with coverage and mutants through `signoff`, the flow through scan stitching, the floorplan check and its failure test, and `signoff --early` on the placed design, for release 1.1 and for release 2.0, and the lock of release 2.0's configuration; 899 s from a fresh clone of commit fde8989 on an idle machine (`.ci/run`) |
-| `make ci-flow` | synthesis, floorplan, scan replacement, power grid, placement, scan stitching and timing by mode |
-| `make signoff` | rebuilds release 1.1 from a clean checkout to GDS and its views, then the ECO of release 1.2 and its views, runs `signoff run --record` on `signoff/gme.toml` and `signoff/gme_eco.toml` and the project's own checks on both databases, and fails if any fails (logs in `build/signoff/*.log`) |
-| `make compact-trial` | the floorplan trial of release 2.0 in `build/compact`: synthesis of release 1.2's patched copy, the compact floorplan, placement through global route, timing by mode, corridor densities, congestion map and floorplan check |
-| `make compact-final`, `make compact-views` | release 2.0 routed, repaired, its clock muxes' select pins buffered, and streamed to GDS, and its hand-off views in `build/compact/views`, checked as release 1.2's are and compared with flat timing at the typical corner too |
-| `make compact-own-checks` | the own checks on release 2.0's final database, with its floorplan check, the chain replay and power and drop by mode; `make compact-own-checks-fails` shows each failing |
-| `make signoff-compact` | rebuilds release 2.0 from a clean build folder to GDS and its views, runs `signoff run signoff/gme_compact.toml --record` and the own checks, and fails if any of them fails |
-| `make eco-final` | the ECO of release 1.2 on release 1.1's final database: patched copy (`make eco-source`), synthesis, cones, patch, route, final database and GDS in `build/eco` |
-| `make eco-views` | the hand-off views of release 1.2 in `build/eco/views`, each checked, with the Liberty arcs compared with flat timing |
-| `make eco-own-checks` | the own checks on the ECO database, with release 1.2's identifiers; `make eco-own-checks-fails` shows each failing |
-| `make eco-rerouted` | every unchanged net's route against release 1.1; `make eco-rerouted-fails` shows it failing |
-| `make eco-bench`, `make eco-model-test` | the patched bench through `signoff` with coverage and mutants, and the patched model's self-test |
-| `make eco-ports` | setup and hold slack of `hreadyout` and `hresp` on a sign-off run's extraction |
-| `make views` | the hand-off views in `build/views`, each checked as the integration notes describe: GDS, abstract LEF, netlist, chain definition, SPEF per corner, Liberty per mode and corner, SDC per mode |
-| `make own-checks` | the project's own checks on the final database: scan chains, scan shift, four-state reset, clock insertion delay, hold buffers, power runs, floorplan and the netlist memory BIST; `make own-checks-fails` shows each failing on a broken copy |
-| `make chain-replay` | replays the hand-off chain definition on the final netlist (doc/verification.rst); `make chain-replay-fails` shows it failing on broken copies |
-| `make handoff-timing` | setup, hold, port budgets and clock insertion by mode and corner on the sign-off extraction (runs/handoff_timing.rst) |
-| `make power-modes` | power and static drop on both rails in every mode (runs/power_ir_modes.rst) |
-| `make mbist-record` | the tables of runs/mbist_netlist.rst from the sign-off and netlist BIST logs |
-| `make overview-picture` | the floorplan picture above |
+| `make ci` | the test command: the model's self-test, the bench with coverage and mutants through `signoff`, the derivative's flow through scan stitching with timing by mode, its floorplan check and that check's failure test, `signoff --early` on the placed design and the lock of the configuration; 560 s from a fresh clone of commit cd5b865 with an empty HOME, beside the sign-off runs (`.ci/run`) |
+| `make signoff` | the same as `make signoff-compact`: rebuilds release 2.1 from a clean build folder to GDS, then writes and checks its views, runs `signoff run signoff/gme_compact.toml --record` and the own checks, and fails if any of them fails (logs in `build/signoff/compact_*.log`) |
+| `make compact-layout`, `make compact-signoff-checks` | the two halves of `make signoff`, without the clean start |
+| `make compact-trial` | synthesis of the source copy, the floorplan, placement through global route, timing by mode, corridor densities, congestion map and floorplan check |
+| `make compact-final`, `make compact-views` | release 2.1 routed, repaired, its clock muxes' select pins and long nets buffered, and streamed to GDS, and its hand-off views in `build/compact/views`, each checked and compared with flat timing at the slow, typical and fast corners |
+| `make compact-own-checks` | the own checks on the final database: scan chains, scan shift, four-state reset, clock insertion delay, hold buffers, power runs, floorplan, netlist memory BIST, chain replay and power and drop by mode; `make compact-own-checks-fails` shows each failing on a broken copy |
+| `make bench`, `make model-test` | the bench through `signoff` with coverage and mutants, and the model's self-test |
+| `make source` | the source copy in `build/source`: `rtl/`, `model/`, `tests/` and the bench with `eco/bench.patch` applied |
 | `python3 model/make_cases.py` | regenerates the test cases in `tests/cases` from the reference model |
 
 A stage is redone when the content of its inputs changes, so a new checkout reuses a build folder whose inputs
@@ -217,14 +154,14 @@ are unchanged.
 
 | folder | contents |
 |---|---|
-| `rtl/` | the SystemVerilog RTL of release 1.1, one module per file, top `gme` |
-| `tb/` | the self-checking top-level testbench of release 1.1, written from the specification |
-| `model/` | the bit-exact reference model of release 1.1 and the generator of the test cases |
-| `eco/` | the patches of release 1.2 to the RTL, bench and model, which `make eco-source` applies to a copy |
+| `rtl/` | the SystemVerilog RTL of release 2.1, one module per file, top `gme` |
+| `tb/` | the self-checking top-level testbench as release 1.1 wrote it, locked, written from the specification |
+| `model/` | the bit-exact reference model and the generator of the test cases |
+| `eco/` | `bench.patch`, the later releases' tests and identifiers, which `make source` applies to a copy of the bench, and release 1.2's RTL and model patches, which apply at commit 1f82155 |
 | `tests/cases/` | generated stimulus and expected seed-port output |
 | `constraints/` | SDC of the `func`, `shift` and `mbist` modes |
-| `flow/` | Yosys and OpenROAD scripts, one per stage, in `flow/eco/` the ECO stages and views of release 1.2, and in `flow/compact/` the floorplan, make file, congestion map and corridor density of release 2.0 |
-| `scripts/` | the project's own checks and hand-off scripts (release 2.0's floorplan check in `scripts/compact/`): floorplan, scan chains and their definition, scan shift, four-state simulation, clock insertion, hold buffers, power and drop by mode, hand-off timing, netlist memory BIST |
-| `signoff/` | the sign-off configurations of release 1.1 (`gme.toml`), release 1.2 (`gme_eco.toml`) and release 2.0 (`gme_compact.toml`), the locked limits and the pending list |
+| `flow/` | Yosys and OpenROAD scripts, one per stage, in `flow/compact/` the derivative's floorplan, clock select, long-net and final stages, make file, congestion map and corridor density, and in `flow/eco/` the view scripts and release 1.2's ECO stages |
+| `scripts/` | the project's own checks and hand-off scripts (the derivative's floorplan check in `scripts/compact/`) |
+| `signoff/` | the sign-off configuration of the derivative (`gme_compact.toml`), those of releases 1.1 and 1.2 (`gme.toml`, `gme_eco.toml`, run at commit 1f82155), the locked limits and the pending list |
 | `doc/` | specification, interface, integration notes, verification plan and design review |
 | `runs/` | the table of runs, a record of each run that decided something, the hand-off records and the layout pictures |
