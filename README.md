@@ -137,7 +137,7 @@ included, because the placer, resizer and router repeat their results exactly on
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: the model's self-test, the bench with coverage and mutants through `signoff`, the derivative's flow through scan stitching with timing by mode, its floorplan check and that check's failure test, `signoff --early` on the placed design and the lock of the configuration; 560 s from a fresh clone of commit cd5b865 with an empty HOME, beside the sign-off runs (`.ci/run`) |
+| `make ci` | the test command: the model's self-test, the bench with coverage and mutants through `signoff`, the derivative's flow through scan stitching with timing by mode, its floorplan check and that check's failure test, `signoff --early` on the placed design and the lock of the configuration; 659 s from a fresh clone of commit 6253cbc with an empty HOME (`.ci/run`) |
 | `make signoff` | the same as `make signoff-compact`: rebuilds release 2.1 from a clean build folder to GDS, then writes and checks its views, runs `signoff run signoff/gme_compact.toml --record` and the own checks, and fails if any of them fails (logs in `build/signoff/compact_*.log`) |
 | `make compact-layout`, `make compact-signoff-checks` | the two halves of `make signoff`, without the clean start |
 | `make compact-trial` | synthesis of the source copy, the floorplan, placement through global route, timing by mode, corridor densities, congestion map and floorplan check |
