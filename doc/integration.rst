@@ -725,7 +725,9 @@ of ``tck`` in Update-IR and Update-DR and clear on the falling edge of ``tck`` i
 1149.1 places them and as these notes describe, and ``trst_n`` still clears them at once. Its ports, registers
 and budgets are otherwise those of release 2.0, and its LEF gives the position of every pin.
 
-Release 2.1 is signed off. Its sign-off ended ``SIGNOFF PASS``, with setup met by 0.052 ns at the slow corner and
+Release 2.1 is not signed off yet, because no ``make signoff`` from a clean checkout into an empty build folder
+has built and judged it. Its layout was built in stages on one build folder. On that layout the sign-off command
+ended ``SIGNOFF PASS``, with setup met by 0.052 ns at the slow corner and
 hold by 0.052 ns at the fast corner, DRC and LVS clean, and every view and own check passed. Its clock insertion
 delays are 2.233 ns for ``core_clk``, 1.190 ns for ``hclk``, 0.570 ns for ``tck`` and 2.765 ns for ``test_clk`` in
 ``shift``. The parallel BIST run draws 93.98 mW, with a static drop of 0.375% on ``VDD`` and 0.365% on ``VSS``, and

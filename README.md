@@ -17,14 +17,11 @@ it left empty, the placed cells in blue, and the pin groups and TopMetal1 supply
 
 ## Status
 
-**Release 2.1 is commit d022858, and it is signed off.** Its layout is that of commit cd5b865, and the later
-commits add records only. `signoff run signoff/gme_compact.toml --record` on that layout gave `SIGNOFF PASS
-gme_compact: 28 passed; not applicable: lock, frozen, rebuilt, levels, faults, record`, with setup met by
-0.052 ns and hold by 0.052 ns at the sign-off corners, and the views and every own check passed
-(runs/compact_2_1.rst). On the same build, `signoff run signoff/gme_compact.toml --release` from a clean
-checkout of commit d022858 gave `SIGNOFF PASS gme_compact: 29 passed; not applicable: lock, frozen, rebuilt,
-levels, faults`, with `record` passing 22 of 22 figures against runs/signoff.csv, and `lock`, run on a checkout
-beside its source, passed 3 of 3.
+**Release 2.1 is commit d022858, and it is not signed off yet.** A release is signed off on one `make signoff`
+from a clean checkout into an empty build folder, and no such run of release 2.1 has ended yet. signoff/pending
+lists it. Its layout, that of commit cd5b865, was built in stages on one build folder (runs/compact_2_1.rst). On
+that layout `signoff run signoff/gme_compact.toml --record` gave `SIGNOFF PASS gme_compact: 28 passed`, with
+setup met by 0.052 ns and hold by 0.052 ns at the sign-off corners, and the views and every own check passed.
 
 Release 2.1 is the compact derivative of release 2.0 built again from RTL with one repair in the TAP. The
 instruction register, BIST_CONTROL and TEST_MODE now take their value on the falling edge of `tck` in Update-IR
@@ -47,15 +44,6 @@ floorplan and flow are release 2.0's, with three changes to the flow:
   stage ends at +0.065 ns.
 * A stage before the final one (`flow/compact/tap_falling.tcl`) gives the seven falling-edge TAP registers away
   from the pin a strength-4 inverter of their own on `tck` and a reset buffer of their own from `trst_n`.
-
-The layout ran once from a clean checkout (commit da378fb, after a first attempt stopped in placement) into an
-empty build folder at the pinned 8 threads, through the final database in 7,556 s, and left setup at -0.250 ns.
-The long-net stage, and then a stage for the falling-edge TAP registers' clock and reset, were added and run on
-that build from clean checkouts of the later commits, where every earlier stage was up to date (synthesis ran
-again on a changed bench list and wrote the same netlist). The second stage answers the first sign-off's two
-failures: the one inverter that clocks the falling-edge registers drove 9 clock pins, over the fanout limit of 8,
-at 229 ps of slew against 150 ps. A `make signoff` from a clean checkout of commit cd5b865 into an empty build
-folder was not run, since it takes about 3 hours.
 
 The scripts and patches that release 2.1 no longer needs stay in the tree outside the build and CI, and run at
 commit 1f82155: release 1.2's ECO (`eco/rtl.patch`, `eco/model.patch`, `flow/eco/eco.mk` and the stage scripts in
@@ -91,15 +79,14 @@ Measured in the run of release 2.1 (runs/compact_2_1.rst) unless a row says othe
 | MBIST | passes on the final netlist | all 13 macros pass on both ports in 5,127 core cycles, and the planted fault is found at its address | `make compact-own-checks`, sign-off `gatesim` |
 | bench | self-checking, mutants and coverage | 12 runs pass; 99.59% of lines and 99.58% of branches; 26 of 30 and 18 of 20 mutants (survivors 1, 5, 6, 18, 90, 98) | `make bench`, sign-off |
 | hand-off views | LEF with antenna figures, SPEF and Liberty at three corners, each checked | all pass; every Liberty arc within 1.5 ps of flat timing in every mode at the slow, typical and fast corners | `make compact-views` |
-| sign-off | SIGNOFF PASS | `SIGNOFF PASS gme_compact: 28 passed`; DRC and LVS clean | `signoff run signoff/gme_compact.toml --record` |
+| sign-off | SIGNOFF PASS in one `make signoff` from a clean checkout | not run yet; on the layout built in stages `SIGNOFF PASS gme_compact: 28 passed`, DRC and LVS clean | `make signoff`; `signoff run signoff/gme_compact.toml --record` |
 
 ## Open points
 
 Release 2.1:
 
-* The layout was built once, but not in one run: the two stages added after the last incremental pass ran on the
-  build of the first run from clean checkouts of later commits. `make signoff` from a clean checkout of commit
-  cd5b865 into an empty build folder was not run.
+* Release 2.1 is not signed off. Its layout was built in stages on one build folder, and no `make signoff` from a
+  clean checkout of commit d022858 into an empty build folder has ended yet (signoff/pending).
 * The setup and hold figures of every release rest on revision 0.1.3 of the standard-cell Liberty (13 June 2025),
   which the sign-off command reads and to which the flow was aligned. The kit ships revision 0.1.4 (4 November
   2025) at every corner. On the final database of the clean run of commit 43675b9, release 1.1's design with the
