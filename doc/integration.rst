@@ -725,16 +725,15 @@ of ``tck`` in Update-IR and Update-DR and clear on the falling edge of ``tck`` i
 1149.1 places them and as these notes describe, and ``trst_n`` still clears them at once. Its ports, registers
 and budgets are otherwise those of release 2.0, and its LEF gives the position of every pin.
 
-Release 2.1 is not signed off yet, because no ``make signoff`` from a clean checkout into an empty build folder
-has built and judged it. Its layout was built in stages on one build folder. On that layout the sign-off command
-ended ``SIGNOFF PASS``, with setup met by 0.052 ns at the slow corner and
-hold by 0.052 ns at the fast corner, DRC and LVS clean, and every view and own check passed. Its clock insertion
+Release 2.1 is commit d022858, and it is signed off. Its release run, ``make signoff`` from a clean checkout of
+that commit, ended with status 0 and ``SIGNOFF PASS``, with setup met by 0.052 ns at the slow corner and hold by
+0.052 ns at the fast corner, DRC and LVS clean, and every view and own check passed. Its clock insertion
 delays are 2.233 ns for ``core_clk``, 1.190 ns for ``hclk``, 0.570 ns for ``tck`` and 2.765 ns for ``test_clk`` in
 ``shift``. The parallel BIST run draws 93.98 mW, with a static drop of 0.375% on ``VDD`` and 0.365% on ``VSS``, and
 every Liberty arc of its views lies within 1.5 ps of flat timing. The seven falling-edge registers away from the
 pin are clocked by their own strength-4 inverter on ``tck`` and reset by their own buffer from ``trst_n``, and the
-recovery of ``trst_n`` at the falling edge is met by 0.218 ns at the slow corner. runs/compact_2_1.rst gives the
-run and every figure.
+recovery of ``trst_n`` at the falling edge is met by 0.218 ns at the slow corner. runs/compact_2_1_release.rst
+gives the release run and its figures, and runs/compact_2_1.rst the stages that built the layout.
 
 ``make compact-layout`` builds release 2.1 in ``build/compact``. ``make signoff`` rebuilds it from a clean build
 folder and then writes its hand-off views and runs its sign-off and the project's own checks.

@@ -3,8 +3,9 @@ Release 2.1: the repaired TAP laid out
 
 Release 2.1 is the compact derivative built again from RTL with the TAP's instruction register, BIST_CONTROL and
 TEST_MODE updated on the falling edge of ``tck`` in Update-IR and Update-DR and cleared on the falling edge in
-Test-Logic-Reset. This record gives its layout run, the three changes to the flow that the run needed, and its
-sign-off. The die, floorplan and every other stage are release 2.0's (compact_release.rst).
+Test-Logic-Reset. This record gives its layout run, the three changes to the flow that the run needed, and the
+sign-off of the build that came of it, which was made in stages. The run that signs the release off is in
+compact_2_1_release.rst. The die, floorplan and every other stage are release 2.0's (compact_release.rst).
 
 How it ran
 ----------
@@ -193,9 +194,10 @@ The verdict lines of the recording sign-off, as ``signoff`` printed them, withou
 Not run
 -------
 
-``make signoff`` from a clean checkout of commit cd5b865 into an empty build folder was not run. The stages that
-ran before the two new ones came from commit da378fb, and the stage stamps show that their inputs are the same at
-cd5b865. ``make compact-own-checks-fails`` ran on the build afterwards and printed ``own-checks-fails: PASS,
-every check failed its bad input``, the floorplan check failed the turned macro, the macro outside the die and the
-pin at the bank corner, and the chain replay failed the swapped flops, the short record and the missing instance.
-The whole target ended with status 0 in 855 s. The seeded mutant draws were not run.
+The build in this record was made in stages and does not sign the release off. ``make signoff`` from a clean
+checkout of commit d022858 into an empty build folder later rebuilt it with the same databases and passed
+(compact_2_1_release.rst). ``make compact-own-checks-fails`` ran on the build afterwards and printed
+``own-checks-fails: PASS, every check failed its bad input``, the floorplan check failed the turned macro, the
+macro outside the die and the pin at the bank corner, and the chain replay failed the swapped flops, the short
+record and the missing instance. The whole target ended with status 0 in 855 s. The seeded mutant draws were not
+run.

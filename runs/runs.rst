@@ -334,3 +334,12 @@ extracted ones after routing. DRC counts are the router's own markers; sign-off'
      - 0 router; 0 at sign-off
      - 769,654
      - compact_2_1.rst
+   * - release 2.1, one make signoff from a clean checkout of commit d022858, and --release on its build
+     - sign-off
+     - +0.052 (sign-off)
+     - 0
+     - +0.052 (sign-off, fast); +0.053 shift
+     - 0
+     - 0 router; 0 at sign-off
+     - 769,654
+     - compact_2_1_release.rst

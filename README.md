@@ -9,19 +9,21 @@ chains, memory BIST on every macro and a TAP with the IEEE 1149.1 state machine.
 
 ![Floorplan of release 2.1](runs/compact_2_1_overview.png)
 
-The picture shows the final layout of release 2.1 without its wiring, drawn from the final DEF of its run
-(runs/compact_2_1.rst): the field 0 banks along the north edge, the field 1 banks along the south edge, the
+The picture shows the final layout of release 2.1 without its wiring, drawn from the final DEF of its release run
+(runs/compact_2_1_release.rst): the field 0 banks along the north edge, the field 1 banks along the south edge, the
 histogram and candidate stack on the west side, the hypothesis memory under the field 0 banks with the rows behind
 it left empty, the placed cells in blue, and the pin groups and TopMetal1 supply taps on the edges. The die is
 1,842.24 x 1,319.22 um. The layouts of releases 1.1 and 2.0 are in runs/overview.png and runs/compact_overview.png.
 
 ## Status
 
-**Release 2.1 is commit d022858, and it is not signed off yet.** A release is signed off on one `make signoff`
-from a clean checkout into an empty build folder, and no such run of release 2.1 has ended yet. signoff/pending
-lists it. Its layout, that of commit cd5b865, was built in stages on one build folder (runs/compact_2_1.rst). On
-that layout `signoff run signoff/gme_compact.toml --record` gave `SIGNOFF PASS gme_compact: 28 passed`, with
-setup met by 0.052 ns and hold by 0.052 ns at the sign-off corners, and the views and every own check passed.
+**Release 2.1 is commit d022858, and it is signed off.** `make signoff` from a clean checkout of that commit into
+an empty build folder ended with status 0 in 11,851 s (runs/compact_2_1_release.rst). Its sign-off gave `SIGNOFF
+PASS gme_compact: 28 passed; not applicable: lock, frozen, rebuilt, levels, faults, record`, with setup met by
+0.052 ns and hold by 0.052 ns at the sign-off corners, and the views and every own check passed. `signoff run
+signoff/gme_compact.toml --release` on that run's build gave `SIGNOFF PASS gme_compact: 29 passed`, with `record`
+passing 22 of 22 figures. The run wrote the same databases as the build of commit cd5b865 that was first made in
+stages (runs/compact_2_1.rst), so the figures of both are the same.
 
 Release 2.1 is the compact derivative of release 2.0 built again from RTL with one repair in the TAP. The
 instruction register, BIST_CONTROL and TEST_MODE now take their value on the falling edge of `tck` in Update-IR
@@ -63,7 +65,7 @@ Release 2.1 reads the same identifiers as releases 1.2 and 2.0 (ID register 0x47
 
 ## Targets
 
-Measured in the run of release 2.1 (runs/compact_2_1.rst) unless a row says otherwise.
+Measured in the clean `make signoff` of release 2.1 (runs/compact_2_1_release.rst) unless a row says otherwise.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -79,14 +81,12 @@ Measured in the run of release 2.1 (runs/compact_2_1.rst) unless a row says othe
 | MBIST | passes on the final netlist | all 13 macros pass on both ports in 5,127 core cycles, and the planted fault is found at its address | `make compact-own-checks`, sign-off `gatesim` |
 | bench | self-checking, mutants and coverage | 12 runs pass; 99.59% of lines and 99.58% of branches; 26 of 30 and 18 of 20 mutants (survivors 1, 5, 6, 18, 90, 98) | `make bench`, sign-off |
 | hand-off views | LEF with antenna figures, SPEF and Liberty at three corners, each checked | all pass; every Liberty arc within 1.5 ps of flat timing in every mode at the slow, typical and fast corners | `make compact-views` |
-| sign-off | SIGNOFF PASS in one `make signoff` from a clean checkout | not run yet; on the layout built in stages `SIGNOFF PASS gme_compact: 28 passed`, DRC and LVS clean | `make signoff`; `signoff run signoff/gme_compact.toml --record` |
+| sign-off | SIGNOFF PASS in one `make signoff` from a clean checkout | `SIGNOFF PASS gme_compact: 28 passed`, DRC and LVS clean, from a clean checkout of commit d022858 | `make signoff` |
 
 ## Open points
 
 Release 2.1:
 
-* Release 2.1 is not signed off. Its layout was built in stages on one build folder, and no `make signoff` from a
-  clean checkout of commit d022858 into an empty build folder has ended yet (signoff/pending).
 * The setup and hold figures of every release rest on revision 0.1.3 of the standard-cell Liberty (13 June 2025),
   which the sign-off command reads and to which the flow was aligned. The kit ships revision 0.1.4 (4 November
   2025) at every corner. On the final database of the clean run of commit 43675b9, release 1.1's design with the
@@ -125,7 +125,7 @@ included, because the placer, resizer and router repeat their results exactly on
 | command | what it does |
 |---|---|
 | `make ci` | the test command: the model's self-test, the bench with coverage and mutants through `signoff`, the derivative's flow through scan stitching with timing by mode, its floorplan check and that check's failure test, `signoff --early` on the placed design and the lock of the configuration; 659 s from a fresh clone of commit 6253cbc with an empty HOME (`.ci/run`) |
-| `make signoff` | the same as `make signoff-compact`: rebuilds release 2.1 from a clean build folder to GDS, then writes and checks its views, runs `signoff run signoff/gme_compact.toml --record` and the own checks, and fails if any of them fails (logs in `build/signoff/compact_*.log`) |
+| `make signoff` | the same as `make signoff-compact`: rebuilds release 2.1 from a clean build folder to GDS, then writes and checks its views, runs `signoff run signoff/gme_compact.toml --record` and the own checks, and fails if any of them fails (logs in `build/signoff/compact_*.log`); 11,851 s for commit d022858 |
 | `make compact-layout`, `make compact-signoff-checks` | the two halves of `make signoff`, without the clean start |
 | `make compact-trial` | synthesis of the source copy, the floorplan, placement through global route, timing by mode, corridor densities, congestion map and floorplan check |
 | `make compact-final`, `make compact-views` | release 2.1 routed, repaired, its clock muxes' select pins and long nets buffered, and streamed to GDS, and its hand-off views in `build/compact/views`, each checked and compared with flat timing at the slow, typical and fast corners |
